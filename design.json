@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=update",
       "+test=axi",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=bist_short +sram_short=4"
     ]
   },
   "spec": "doc/spec.rst",

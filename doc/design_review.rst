@@ -156,8 +156,8 @@ case; its result is in the runs table.
      - medium
      - A second March C- pass with alternating bits; the collars reduce even and
        odd bits separately.
-     - bench run mbist (both backgrounds run); the fault itself cannot be
-       planted in the macro model
+     - bench runs mbist (both backgrounds run) and bist_short (short planted
+       between bits 4 and 5 of every macro)
    * - S4
      - The plan allowed no skew between the clk_core and clk_cfg pins, so 25 ps of
        chip-level skew breaks a path signed off at zero hold slack.
@@ -184,6 +184,6 @@ clk_core and clk_cfg included with their 20 ps (R11, R14, S4). The IR drop was
 3%. The floorplan target check passes on the placed and the
 routed layout (R13), and the collars hold no comparator per bit (R15: 392
 clock gates and 85,766 cells at trial synthesis, with no XOR array in the
-collars). S3's short between two bits was caught when the collar was written, in a
-unit testbench with a faulty memory model that is not kept in the repository; the top-level bench cannot plant that fault in the
-macro model, and the final-netlist BIST run shows only a clean pass.
+collars). The bench run bist_short, which came after that run, plants a short
+between bits 4 and 5 in every macro model, and on the RTL BIST flags all 14
+macros (S3).

@@ -1333,7 +1333,10 @@ module prs_tb;
       $display("FIGURE window_start_ns %0.3f", out_times[first]);
       $display("FIGURE window_end_ns %0.3f", out_times[last]);
     end
-    $display("FIGURE cycles %0d", core_cycle);
+    // A run on faulty SRAM models gives no figure of the design.
+    if (test_name != "bist_short") begin
+      $display("FIGURE cycles %0d", core_cycle);
+    end
     $display("heads checked: %0d against case files, %0d against the bench parse, %0d live rewrite, %0d framing",
              compared_file, compared_model, compared_mixed, compared_framing);
     if (model_notes > 0) begin
@@ -2622,6 +2625,62 @@ module prs_tb;
     bist_meets_program_read();
   endtask
 
+  // The SRAM models short bits N and N+1 under +sram_short=N, and only the
+  // alternating background writes different values to them. Every collar
+  // must flag the short, and a core reset must clear the fail bits again.
+  task automatic run_bist_short();
+    int        short_bit;
+    bit [15:0] status;
+    longint    closed;
+
+    if (!$value$plusargs("sram_short=%d", short_bit)) begin
+      fail("no +sram_short given, so no short was planted in the SRAM models");
+      return;
+    end
+    $display("SRAM bits %0d and %0d shorted in every macro", short_bit, short_bit + 1);
+
+    // idle block
+    cfg_read_check(16'h0008, 32'h01, 32'h1F, 1'b0);
+    read_mbist_status(status);
+    if (status !== 16'h0000) begin
+      fail($sformatf("MBIST_STATUS %04h before any run", status));
+    end
+
+    // run
+    set_mbist_request(1'b1);
+    poll_status(4, 1'b1, "memory BIST never held the block", 20);
+    expect_inputs_closed = 1'b1;
+    closed = core_cycle;
+    poll_status(4, 1'b0, "memory BIST run never ended", 400);
+    wait_cycles(2);
+    expect_inputs_closed = 1'b0;
+    read_mbist_status(status);
+    if (status !== 16'hFFFF) begin
+      fail($sformatf("MBIST_STATUS %04h with the short planted, expected ffff (done, every macro failed)",
+                     status));
+    end
+
+    // block after the run
+    if (first_in_ready_cycle < 0) begin
+      fail("in_ready did not rise after memory BIST");
+    end
+    else if (first_in_ready_cycle - closed < 1000) begin
+      fail($sformatf("in_ready rose %0d cycles into memory BIST", first_in_ready_cycle - closed));
+    end
+    else begin
+      $display("in_ready rose %0d cycles after the run was seen holding the block", first_in_ready_cycle - closed);
+    end
+    cfg_read_check(16'h0008, 32'h09, 32'h1F, 1'b0);
+    cfg_write(16'h0008, 32'h08);
+    cfg_read_check(16'h0008, 32'h01, 32'h1F, 1'b0);
+    pulse_core_reset(2);
+    core_recover();
+    read_mbist_status(status);
+    if (status !== 16'h0000) begin
+      fail($sformatf("MBIST_STATUS %04h after a core reset", status));
+    end
+  endtask
+
   // An extract read that meets a run request is either refused or served
   // from the program before the run takes the SRAM, so it never returns
   // another word. The read is placed a few clk_cfg cycles after Update-DR,
@@ -2678,6 +2737,7 @@ module prs_tb;
       "update":   run_update();
       "axi":      run_axi();
       "mbist":    run_mbist();
+      "bist_short": run_bist_short();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
