@@ -51,11 +51,12 @@ ci_floorplan: $(CI_DEF) floorplan_check_bad_case
 # then the project's own checks. A failure anywhere fails the target, but
 # every check still runs, so one run shows all that is open.
 SIGNOFF_OUT = $(BUILD)/signoff/prs
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks
 signoff: final_files views macro_views
 	status=0; \
-	signoff run signoff/prs.toml || status=1; \
+	signoff run signoff/prs.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	exit $$status
 
