@@ -103,8 +103,10 @@ views: $(VIEWS_DIR)/prs.gds $(VIEWS_DIR)/prs.spef $(VIEWS_DIR)/prs_SS.lib $(VIEW
 
 # The final stage under the names that the checks beside sign-off read. A
 # routed stage writes its DEF with its database, and its SPEF in the report.
+# Make must not delete them as intermediate files.
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb ;
+.PRECIOUS: $(FLOW_BUILD)/%.def $(FLOW_BUILD)/%.spef
 $(FLOW_BUILD)/final.%: $(FLOW_BUILD)/$(FINAL_STAGE).%
 	ln -sf $(notdir $<) $@
 
