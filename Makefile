@@ -7,6 +7,21 @@ ENGINES ?= 4
 .PHONY: all
 all: place
 
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content or settings change. A checkout laid anew over an old build
+# folder then redoes only the stages whose inputs differ, not all of them.
+STAMP_DIR = $(BUILD)/stamps
+stamp = $(eval STAMP_FILES_$(1) := $(2))$(eval STAMP_TEXT_$(1) := $(3))$(STAMP_DIR)/$(1).sha256
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_TEXT_$*)'; sha256sum $(STAMP_FILES_$*); } > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -31,7 +46,7 @@ ci_function:
 
 ci_flow: place
 
-$(CI_NETLIST): $(CI_DEF) scripts/def_netlist.tcl
+$(CI_NETLIST): $(CI_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 	mkdir -p $(CI_BUILD)
 	NETLIST_DEF=$(abspath $(CI_DEF)) NETLIST_OUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -no_init -exit scripts/def_netlist.tcl > $(CI_BUILD)/def_netlist.log 2>&1 \

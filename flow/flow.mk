@@ -9,6 +9,7 @@ PYTHON ?= python3
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
 	FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) ECO_PARASITICS=$(ECO_PARASITICS) PNR_HOOKS=$(PNR_HOOKS)
 FLOW_COMMON = flow/setup.tcl flow/settings/kit.tcl $(PNR_HOOKS)
+FLOW_TEXT = threads=$(THREADS) sdc=$(FLOW_SDC) platform=$(PLATFORM_DIR)
 
 # Run one stage, keep its log and wall time
 define flow_stage
@@ -20,42 +21,42 @@ define flow_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/logs/$(1).time
 endef
 
-$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) \
-		$(wildcard $(dir $(FLOW_SDC))*.sdc)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,1_floorplan,flow/floorplan.tcl flow/settings/floorplan.tcl \
+		$(FLOW_COMMON) $(wildcard $(dir $(FLOW_SDC))*.sdc),$(FLOW_TEXT))
 	$(call flow_stage,1_floorplan,floorplan)
 
-$(FLOW_BUILD)/2_power_grid.odb: flow/power_grid.tcl flow/settings/power_grid.tcl $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/2_power_grid.odb: $(FLOW_BUILD)/1_floorplan.odb $(call stamp,2_power_grid,flow/power_grid.tcl flow/settings/power_grid.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,2_power_grid,power_grid)
 
-$(FLOW_BUILD)/3_scan_swap.odb: flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/2_power_grid.odb
+$(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_power_grid.odb $(call stamp,3_scan_swap,flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,3_scan_swap,scan_swap)
 
-$(FLOW_BUILD)/4_global_place.odb: flow/global_place.tcl flow/settings/place.tcl $(FLOW_BUILD)/3_scan_swap.odb
+$(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_scan_swap.odb $(call stamp,4_global_place,flow/global_place.tcl flow/settings/place.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,4_global_place,global_place)
 
-$(FLOW_BUILD)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_BUILD)/4_global_place.odb
+$(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/4_global_place.odb $(call stamp,5_scan_stitch,flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,5_scan_stitch,scan_stitch)
 
-$(FLOW_BUILD)/6_place.odb: flow/place.tcl flow/settings/place.tcl $(FLOW_BUILD)/5_scan_stitch.odb
+$(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_scan_stitch.odb $(call stamp,6_place,flow/place.tcl flow/settings/place.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,6_place,place)
 
-$(FLOW_BUILD)/7_cts.odb: flow/cts.tcl flow/clock_report.tcl flow/settings/cts.tcl $(FLOW_BUILD)/6_place.odb
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_place.odb $(call stamp,7_cts,flow/cts.tcl flow/clock_report.tcl flow/settings/cts.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,7_cts,cts)
 
-$(FLOW_BUILD)/8_global_route.odb: flow/global_route.tcl flow/settings/route.tcl $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_cts.odb $(call stamp,8_global_route,flow/global_route.tcl flow/settings/route.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,8_global_route,global_route)
 
-$(FLOW_BUILD)/9_route.odb: flow/route.tcl flow/settings/route.tcl $(FLOW_BUILD)/8_global_route.odb
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_global_route.odb $(call stamp,9_route,flow/route.tcl flow/settings/route.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,9_route,route)
 
-$(FLOW_BUILD)/10_finish.odb: flow/finish.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_BUILD)/9_route.odb
+$(FLOW_BUILD)/10_finish.odb: $(FLOW_BUILD)/9_route.odb $(call stamp,10_finish,flow/finish.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,10_finish,finish)
 
 # The ECO reads sign-off's parasitics of the last full run, where they are
 # newer than the finished database
 ECO_PARASITICS ?= $(BUILD)/signoff/prs/parasitics
 
-$(FLOW_BUILD)/11_eco.odb: flow/eco.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_BUILD)/10_finish.odb
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(call stamp,11_eco,flow/eco.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,11_eco,eco)
 
 # GDS of a routed stage: its DEF merged with the cells' layouts
@@ -65,7 +66,7 @@ STREAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7
 STREAM_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_SL_220121a.gds)
 
-$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb flow/stream.py
+$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(call stamp,stream,flow/stream.py $(STREAM_LEFS) $(STREAM_GDS))
 	@echo "flow: $*.gds"
 	@$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/$*.def -rd gds_file=$@.part \
 		-rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
@@ -79,14 +80,14 @@ VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_SDC ?= constraints/prs_func.sdc
 VIEW_ENV = $(FLOW_ENV) FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE)
 
-$(VIEWS_DIR)/prs.spef: flow/views.tcl $(FLOW_BUILD)/$(FINAL_STAGE).odb $(VIEW_SDC)
+$(VIEWS_DIR)/prs.spef: $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call stamp,views,flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC),$(FLOW_TEXT))
 	@mkdir -p $(VIEWS_DIR)
 	@echo "flow: views of $(FINAL_STAGE)"
 	@$(VIEW_ENV) $(PNR) flow/views.tcl > $(FLOW_BUILD)/logs/views.log 2>&1 || \
 		{ tail -n 30 $(FLOW_BUILD)/logs/views.log; exit 1; }
 
 # One session a corner
-$(VIEWS_DIR)/prs_%.lib: flow/timing_model.tcl $(VIEWS_DIR)/prs.spef
+$(VIEWS_DIR)/prs_%.lib: $(VIEWS_DIR)/prs.spef $(call stamp,timing_model,flow/timing_model.tcl)
 	@echo "flow: timing model $*"
 	@$(VIEW_ENV) VIEW_NAME=$* VIEW_CORNER=$(VIEW_CORNER_$*) $(PNR) flow/timing_model.tcl \
 		> $(FLOW_BUILD)/logs/timing_model_$*.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/timing_model_$*.log; exit 1; }

@@ -11,7 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACRO_VIEWS_DIR ?= $(BUILD)/macro_views
 MACRO_VIEWS = $(MACRO_VIEWS_DIR)/fakeram7_64x256.lib $(MACRO_VIEWS_DIR)/fakeram7_64x28.lib
 
-$(MACRO_VIEWS) &: scripts/macro_views.py
+$(MACRO_VIEWS) &: $(call stamp,macro_views,scripts/macro_views.py)
 	$(PYTHON) scripts/macro_views.py --output $(MACRO_VIEWS_DIR)
 
 .PHONY: macro_views
@@ -72,7 +72,7 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 FINAL_DEF ?= $(BUILD)/flow/final.def
 FINAL_NETLIST = $(CHECKS_BUILD)/final/prs.v
 
-$(FINAL_NETLIST): $(FINAL_DEF) scripts/def_netlist.tcl
+$(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DEF=$(FINAL_DEF) NETLIST_OUT=$@ \
 		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
@@ -82,7 +82,7 @@ $(FINAL_NETLIST): $(FINAL_DEF) scripts/def_netlist.tcl
 SCAN_CHAINS ?= $(BUILD)/flow/prs_scan_chains.json
 SCAN_DIR = $(CHECKS_BUILD)/scan
 
-$(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) scripts/scan_chains.py
+$(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) $(call stamp,scan_chains,scripts/scan_chains.py)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) > $@.part
 	mv $@.part $@
