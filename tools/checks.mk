@@ -45,7 +45,7 @@ scan_sim_bad_case: $(CELL_MODELS)
 
 # Activity of the virus and workload runs on the final netlist. The dump
 # module ends each run when its window closes.
-$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(CELL_MODELS) tb/prs_dump.sv $(BENCH_FILES)
+$(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(CELL_MODELS) $(call stamp,activity,tb/prs_dump.sv $(BENCH_FILES) sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv)
 	$(call check_sim,$(POWER_DIR)/$*.log,$(POWER_NETLIST) -v $(CELL_MODELS) $(MACRO_MODELS) -y tb +libext+.sv -Itb \
 		$(BENCH_FILES) tb/prs_dump.sv --top prs_tb --top prs_dump +test=$* +dump_vcd=$@.part)
 	mv $@.part $@

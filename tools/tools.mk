@@ -55,7 +55,7 @@ define synthesize
 	@cat $(1)/summary.txt
 endef
 
-$(BUILD)/synth/prs.v: $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(BUILD)/synth/prs.v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 	$(call synthesize,$(BUILD)/synth)
 
 .PHONY: synth synth-trial
