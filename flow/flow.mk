@@ -162,7 +162,7 @@ placed_picture: runs/prs_placed.png
 # Picture of the routed design
 runs/prs_routed.png: flow/picture.tcl $(FLOW_BUILD)/11_eco.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_BUILD)/11_eco.def) PICTURE_PNG=$(abspath $@) \
-		PICTURE_WIDTH=720 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+		PICTURE_WIDTH=480 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/picture_routed.log 2>&1
 
 .PHONY: routed_picture
