@@ -175,15 +175,14 @@ case; its result is in the runs table.
 Results
 -------
 
-In the first whole sign-off run every bench run named above passed, on the RTL
-and on both netlists (gatesim), with 450 Mpps in the virus and workload runs
-(R1), and the update run raised none of the commit-hold assertions (S1). Setup
-and hold were met in all three modes at SS, TT and FF, the paths between
-clk_core and clk_cfg included with their 20 ps (R11, R14, S4). The IR drop was
-1.62% at 1.25 times the steady virus power on the rebuilt grid (R12), against
-3%. The floorplan target check passes on the placed and the
-routed layout (R13), and the collars hold no comparator per bit (R15: 392
-clock gates and 85,766 cells at trial synthesis, with no XOR array in the
-collars). The bench run bist_short, which came after that run, plants a short
-between bits 4 and 5 in every macro model, and on the RTL BIST flags all 14
-macros (S3).
+In the second whole sign-off run, which passed, every bench run named above
+passed on the RTL and on both netlists (gatesim), with 450 Mpps in the virus
+and workload runs (R1). The update run raised none of the commit-hold
+assertions (S1). The bench run bist_short plants a short between bits 4 and 5
+in every macro model, and BIST flagged all 14 macros (S3). Setup and hold were
+met in all three modes at SS, TT and FF, the paths between clk_core and
+clk_cfg included with their 20 ps (R11, R14, S4). The IR drop was 1.62% at
+1.25 times the steady virus power (R12), against 3%. The floorplan target
+check passes on the placed layout of that run (R13), and the collars hold
+no comparator per bit (R15: 392 clock gates and 85,766 cells at trial
+synthesis, with no XOR array in the collars).

@@ -27,4 +27,7 @@ signoff_1          whole sign-off    +46.6       0      +6.2        2,445 / 0   
                    all M9 width
 signoff_1, fixes   11 ECO, new M9;   +45.8       0      +3.9        not read    0      not recorded
                    DRC by sign-off
+signoff_2          whole sign-off,   +52.8       0      +4.2        2,919 / 0   0      33,567
+                   from an empty     sign-off           sign-off
+                   build; PASS
 =================  ================  ==========  =====  ==========  ==========  =====  =================

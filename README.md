@@ -18,27 +18,26 @@ interface [doc/interface.rst](doc/interface.rst), the integration notes
 
 ## Status
 
-The design is **not signed off**. RTL is frozen and the outline fixed
-(S = 274.32 um). The whole sign-off run on the routed database left the items
-in [signoff/pending](signoff/pending) open; each is listed there with its
-figure. Figures below name their run; the sign-off figures come from the
-whole run [runs/signoff_1.rst](runs/signoff_1.rst) on the layout that the flow of
-commit 48f7543 built from the RTL of commit 9ceaae9. The grid and the ECO stage
-changed after it (commits ffbdd8d and 6bea4fc); those changes have had only
-the partial runs named there.
+The design is **signed off**: `make signoff`, run from an empty build folder,
+ended in `SIGNOFF PASS prs: 28 passed` and every own check passed
+([runs/signoff_2.rst](runs/signoff_2.rst)). RTL is frozen and the outline
+fixed (S = 274.32 um). The figures below come from that run, made on the
+sources of commit 64e5e16, unless the last column says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func/shift/mbist at SS, TT, FF | met | +46.6 ps at SS (func, mbist), +685.9 ps (shift); met at TT and FF | signoff_1 |
-| hold, every mode and corner | met | +6.2 ps at FF, every mode | signoff_1 |
-| throughput | 450 Mpps | 450.0 (virus and workload) | signoff_1, bench |
-| SLVT share | at most 32% of cells | 13.1% (13,879 of 105,772 cells, routed layout after the grid change) | own check, final layout |
-| utilization over the L | 53% at freeze | 53.05% synthesized, 59.0% routed (17,410 um2 of cells) | runs/place_1.rst |
-| static IR drop | 3% at 1.25 times the virus power | 1.62% VDD, 1.23% VSS at 1.25 times the steady virus power of 53.3 mW ([map](runs/ir_vdd.png)) | partial run after signoff_1, own map |
-| virus power against workload | at least 1.2 times | 1.259 (26.7 mW against 21.2 mW, routed netlist with the flow's parasitics) | own check |
-| cells | about 50,000 (limit 100,000) | 85,736 synthesized, 103,749 routed | runs/synthesis.rst |
-| DRC, LVS | kit deck clean | LVS clean; DRC 10 markers (M9 width), 0 after the grid change (partial run) | signoff_1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.5% / 95.0%; 93.3% / 95% | signoff_1 |
+| setup, func/shift/mbist at SS, TT, FF | met | +52.8 ps at SS (func, mbist), +689.7 ps (shift); +132.7 ps TT, +153.6 ps FF | signoff_2 |
+| hold, every mode and corner | met | +4.2 ps at FF, +15.2 ps TT, +27.3 ps SS, every mode | signoff_2 |
+| throughput | 450 Mpps | 450.0 (virus and workload) | signoff_2, bench |
+| SLVT share | at most 32% of cells | 13.1% (13,879 of 105,772 cells) | signoff_2, own check |
+| utilization over the L | 53% at freeze | 53.01% synthesized, 57.5% placed, 59.5% routed (17,655 um2 of cells and taps) | signoff_2, own check |
+| static IR drop | 3% at 1.25 times the virus power | 1.62% VDD, 1.23% VSS at 1.25 times the steady virus power of 53.3 mW ([map](runs/ir_vdd.png)); 1.30% and 0.98% at 1.0 times against 2.4% | signoff_2, own map |
+| virus power against workload | at least 1.2 times | 1.259 (26.7 mW against 21.2 mW, routed netlist with the flow's parasitics) | signoff_2, own check |
+| cells | about 50,000 (limit 100,000) | 85,736 synthesized (84,898 logic cells by the sign-off count), 105,772 placed with taps, buffers and repairs | signoff_2 |
+| clock tree | slew at most 60 ps | latency 371 ps at SS, skew 42.8 ps, slew 44.9 ps, port skew 25.9 ps | signoff_2 |
+| DRC, LVS | kit deck clean | 0 judged markers on the deck's 157 sampled windows; LVS clean | signoff_2 |
+| scan, MBIST | pass on the final netlist | 8 chains shifted; every bench run, MBIST through the TAP included, on both netlists | signoff_2, own check |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.5% / 95.0%; 93.3% / 95% | signoff_2 |
 
 ## Building
 
@@ -54,7 +53,10 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
 Make `build/` a link to a scratch folder before the first build. A build from
 an empty folder to the routed GDS takes about 15 minutes on four threads; a
-whole sign-off run takes about an hour and a half.
+whole sign-off run takes about an hour and three quarters. Each stage depends
+on a content stamp of its scripts and settings (build/stamps), so a new
+checkout over an old build folder redoes only what changed.
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Test command
 
@@ -69,17 +71,18 @@ bad case). `.ci/run` installs what is missing and calls it. It passed in
 
 ## Open items
 
-Items that are not met stand in [signoff/pending](signoff/pending) with their
-figures. The main ones:
+Nothing stands in [signoff/pending](signoff/pending). What the sign-off
+does not settle:
 
-- No whole sign-off run has passed. The first one failed structure and
-  crossings (configuration, since mended), drc (M9 strap width, grid since
-  rebuilt), one slew (ECO stage since extended) and record.
-- The IR figure comes from a partial run (power and ir) on the rebuilt
-  layout; the whole run before it read 0.71% on a mean power that still
-  included the programming phase.
 - Macro power and timing rest on the kit's fakeram views (one typical view,
-  power scaled to the specification's 3.5 and 0.8 mW): these figures are
-  estimates.
-- Three mutants survive that no port can show within the specification
-  (runs/README.rst and the test record).
+  power scaled to the specification's 3.5 and 0.8 mW), so those paths and
+  the IR figures are estimates.
+- The DRC deck runs on a sample of the die's windows (157 of 784 in the
+  run); further draws are in [runs/README.rst](runs/README.rst).
+- Three mutants survive; [runs/signoff_2.rst](runs/signoff_2.rst) gives for
+  each why no port activity can tell it from the design.
+- The layout holds 6,746 hold buffers (6.4% of the cells), and 4,690 of them
+  end at a scan input, where one flop's output runs straight to the next
+  flop's scan input and the skew between neighbours exceeds the wire delay.
+  They meet every limit; stitching the chains again after the clock tree, so
+  that neighbours share a clock leaf, would remove most of them.
