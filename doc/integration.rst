@@ -79,3 +79,40 @@ clk_cfg, equal to it in shift). scan_en and test_mode must be held at 0 in
 operation. Memory BIST is started and read through the TAP (interface document,
 section Test access port and scan); software must rewrite the extract programs
 after a run.
+
+Hand-off files
+--------------
+
+``make views`` writes the block's views of the final routed database, and
+``make signoff`` adds the sign-off reports and the activity. Paths are under
+the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - flow/views/prs.gds, prs.lef
+     - layout with the cells merged, and its abstract with every occupied
+       layer as an obstruction
+   * - flow/views/prs.v, prs.spef
+     - netlist without fill cells, and its parasitics
+   * - flow/views/prs.sdc
+     - functional constraints as the block was closed with them
+   * - flow/views/prs_SS.lib, prs_TT.lib, prs_FF.lib
+     - timing models, one corner each, written from prs_model.sdc, which is
+       prs.sdc without the driving cells
+   * - checks/power/virus.vcd, workload.vcd
+     - activity of the power virus and of the sustained workload on the final
+       netlist, over the bench's steady window
+   * - checks/ir_map/VDD_ir_map.png, VSS_ir_map.png
+     - static IR drop at 1.25 times the virus power
+   * - signoff/prs/timing/MODE/CORNER/
+     - setup, hold and electrical reports of each mode (func, shift, mbist) at
+       SS, TT and FF
+
+The clock insertion delay that the timing models carry was 371 ps at SS,
+278 ps at TT and 227 ps at FF for clk_core in the second whole sign-off run,
+with clk_cfg within 10 ps of it. The chip's tree should meet the block's
+clock pins with that in mind, so that ports between the block and its
+neighbours keep their budgets.
