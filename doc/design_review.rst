@@ -175,7 +175,7 @@ case; its result is in the runs table.
 Results
 -------
 
-In the second whole sign-off run, which passed, every bench run named above
+In the last two whole sign-off runs, which passed, every bench run named above
 passed on the RTL and on both netlists (gatesim), with 450 Mpps in the virus
 and workload runs (R1). The update run raised none of the commit-hold
 assertions (S1). The bench run bist_short plants a short between bits 4 and 5

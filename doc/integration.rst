@@ -112,7 +112,9 @@ the build folder.
        SS, TT and FF
 
 The clock insertion delay that the timing models carry was 371 ps at SS,
-278 ps at TT and 227 ps at FF for clk_core in the second whole sign-off run,
-with clk_cfg within 10 ps of it. The chip's tree should meet the block's
+278 ps at TT and 227 ps at FF for clk_core in the last whole sign-off run
+(signoff_3 in the runs), with clk_cfg within 10 ps of it. Hold inside the
+block kept at least 6.5 ps at FF there, for the few ps that flat timing at
+the chip reads worse than the block alone. The chip's tree should meet the block's
 clock pins with that in mind, so that ports between the block and its
 neighbours keep their budgets.

@@ -30,4 +30,7 @@ signoff_1, fixes   11 ECO, new M9;   +45.8       0      +3.9        not read    
 signoff_2          whole sign-off,   +52.8       0      +4.2        2,919 / 0   0      33,567
                    from an empty     sign-off           sign-off
                    build; PASS
+signoff_3          11 ECO with 8 ps  +52.8       0      +6.5        2,919 / 0   0      33,568
+                   of hold, whole    sign-off           sign-off
+                   sign-off; PASS
 =================  ================  ==========  =====  ==========  ==========  =====  =================

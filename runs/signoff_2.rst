@@ -113,8 +113,7 @@ Not covered
 -----------
 
 - DRC ran, as the command does at this size, on 157 of the die's 784 windows
-  of 10 um. Further draws (``--only drc --seed N``) are recorded in the runs
-  table.
+  of 10 um. No further draw with another seed has finished (signoff_3).
 - Macro timing and power rest on the kit's typical-only fakeram views, with
   power scaled to the specification's figures, so those paths and the IR
   figures are estimates.
