@@ -68,3 +68,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_mpps"
 min = 450.0
+
+# Outline, fixed at RTL freeze: the L's bounding box, S = 274.32 um, from 53%
+# utilization over the L at trial synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 75252.0
