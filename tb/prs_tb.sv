@@ -2011,6 +2011,33 @@ module prs_tb;
     end
   endtask
 
+  // The entry is first given a known value and another entry is written
+  // last, so that a write of the earlier request's data shows up as a value
+  // that is neither the old nor the new one.
+  task automatic write_cut_by_cfg_reset(bit [15:0] address, bit [31:0] data, int delay);
+    cfg_write(address, 32'h0102);
+    cfg_write(address ^ 16'h0004, 32'h1F3D);
+    @(posedge clk_cfg);
+    skew();
+    raise_write(address, data, 4'hF, 1'b1, 1'b1);
+    @(posedge clk_cfg);
+    if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1) begin
+      fail("write not taken before the cfg reset");
+    end
+    skew();
+    drop_requests();
+    repeat (delay) begin
+      @(posedge clk_cfg);
+      skew();
+    end
+    rst_cfg_n = 1'b0;
+    @(posedge clk_cfg);
+    skew();
+    rst_cfg_n = 1'b1;
+    wait_cfg_cycles(2);
+    resolve_uncertain_write();
+  endtask
+
   task automatic run_resets();
 
     gap_percent = 15;
@@ -2085,22 +2112,11 @@ module prs_tb;
     first_cycle_write(start_address(1, 15), 32'h0B06, RESP_OKAY, "a cfg reset");
     cfg_read_check(start_address(1, 15));
 
-    // cfg reset with a write already passed to the core
-    @(posedge clk_cfg);
-    skew();
-    raise_write(start_address(1, 14), 32'h1C07, 4'hF, 1'b1, 1'b1);
-    @(posedge clk_cfg);
-    if (cfg_awready !== 1'b1 || cfg_wready !== 1'b1) begin
-      fail("write not taken before the cfg reset");
+    // cfg reset 0, 1 or 2 cycles after a write handshake, before the request, in
+    // the core, and as the answer comes back
+    for (int delay = 0; delay < 3; delay++) begin
+      write_cut_by_cfg_reset(start_address(1, 14), 32'h0A25 + 32'(delay), delay);
     end
-    skew();
-    drop_requests();
-    rst_cfg_n = 1'b0;
-    @(posedge clk_cfg);
-    skew();
-    rst_cfg_n = 1'b1;
-    wait_cfg_cycles(2);
-    resolve_uncertain_write();
 
     // cfg reset with a read pending; the next read must not see its data
     @(posedge clk_cfg);
