@@ -87,8 +87,8 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIB_LIST = [$(subst $(space),$(comma) ,$(strip $(SS_LIBS)))]
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
