@@ -53,7 +53,7 @@ $(CI_NETLIST): $(CI_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 		|| { tail -n 20 $(CI_BUILD)/def_netlist.log; exit 1; }
 
 ci_equivalence: $(CI_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CI_NETLIST)
 
 ci_early: $(CI_DEF) macro_views
 	signoff run signoff/prs.toml --early $(CI_DEF) --out $(CI_BUILD)/early
@@ -84,4 +84,5 @@ own_checks: final_files
 	$(MAKE) --no-print-directory power_ratio POWER_SPEF=$(FLOW_BUILD)/final.spef
 	$(MAKE) --no-print-directory ir_map IR_DIR=$(SIGNOFF_OUT)/ir
 	$(MAKE) --no-print-directory ir_map_bad_case
-	$(MAKE) --no-print-directory floorplan_check floorplan_check_bad_case
+	$(MAKE) --no-print-directory floorplan_check floorplan_check_final floorplan_check_bad_case
+	$(MAKE) --no-print-directory hold_buffers

@@ -442,6 +442,145 @@ foreach buffer $cfg_delays {
     set_dont_touch [$buffer getName]
 }
 
+# Scan chains in clock-leaf order
+# Stitched before the tree, neighbours on a chain often hang on different
+# leaves, whose skew exceeds the delay of the link, and hold repair then
+# buffered most links. The chains are cut again in the order of the leaves,
+# and by placement within a leaf, with the clk_cfg registers last.
+source [file join [file dirname [info script]] scan_chains.tcl]
+# Repair at placement put buffers and inverter pairs on long links. Those
+# that drive nothing but the link go with it.
+proc repeater_driver {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return NULL
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads != 1 || $driver eq "NULL" || [string match input* [$driver getName]]
+            || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return $driver
+}
+proc cut_link {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set removed {}
+    while {$net ne "NULL" && [set driver [repeater_driver $net]] ne "NULL"} {
+        lappend removed $driver $net
+        set net [net_of $driver A]
+    }
+    $iterm disconnect
+    foreach {driver net} $removed {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    return [expr {[llength $removed] / 2}]
+}
+
+# Each chain starts where its port, through the port buffer, reaches the
+# first repeater or register
+proc chain_input {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list $net $iterm]
+            }
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[$iterm getInst] findITerm Y]
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "scan_in\[$chain\] reaches no scan input"
+}
+set chain_inputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [chain_input $block $chain] net iterm
+    cut_link $iterm
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach load [$port_net getITerms] {
+        if {[$load isInputSignal]} {
+            set port_net [net_of [$load getInst] Y]
+        }
+    }
+    lappend chain_inputs $port_net
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        cut_link [$inst findITerm D]
+        set output [net_of $inst Q]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+set repeaters_removed 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    incr repeaters_removed [cut_link [[$block findInst "scan_out_buffer_${chain}"] findITerm A]]
+}
+set leaf_band [expr {round($scan_leaf_band_height * $dbu)}]
+set flop_band [expr {round($scan_band_height * $dbu)}]
+set registers [scan_registers $block]
+set leaf_points {}
+foreach pair $registers {
+    lassign $pair inst clock
+    incr repeaters_removed [cut_link [$inst findITerm SI]]
+    dict lappend leaf_points [[net_of $inst CLK] getName] [scan_location $inst]
+}
+set leaf_keys {}
+dict for {leaf points} $leaf_points {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set count [llength $points]
+    dict set leaf_keys $leaf [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf_band]
+}
+set ordered {}
+foreach pair $registers {
+    lassign $pair inst clock
+    lassign [scan_location $inst] x y
+    set domain [expr {$clock eq "clk_core" ? 0 : 1}]
+    set key "$domain [dict get $leaf_keys [[net_of $inst CLK] getName]] [serpentine_key $x $y $flop_band]"
+    lappend ordered [list $key $clock $inst]
+}
+set ordered [lsort -index 0 $ordered]
+puts "scan: [llength $ordered] registers on [dict size $leaf_keys] clock leaves, $repeaters_removed repeaters of the old links removed"
+
+set chain_entries {}
+set chain 0
+foreach members [balanced_chains $ordered $scan_chains] {
+    set members [keep_synchronizer_off_end $members $sync_first_stage]
+    lassign [stitch_chain $block $chain $members [lindex $chain_inputs $chain]] last_net last_inst cells wire
+    set buffer [$block findInst "scan_out_buffer_${chain}"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $last_net
+    lassign [scan_location $last_inst] x y
+    $buffer setLocation $x $y
+    lappend chain_entries [list [llength $members] $cells]
+    puts [format "chain %d: %d registers, %.0f um of links, clocks %s" $chain [llength $members] $wire \
+        [lsort -unique [lmap member $members {lindex $member 1}]]]
+    incr chain
+}
+write_chain_file $flow_dir/prs_scan_chains_cts.json $chain_entries
+puts "scan: [regexp -all {"lockup"} $chain_entries] lockup latches"
+
 # Port budgets follow the tree from here on
 set clock_tree_built 1
 read_constraints
@@ -452,8 +591,12 @@ estimate_parasitics -placement
 set utilization_limit [expr {100 * $place_utilization_max}]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $utilization_limit
+set hold_options {}
+if {[info commands tool_hold_options] ne ""} {
+    set hold_options [tool_hold_options]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $utilization_limit
+    -max_utilization $utilization_limit {*}$hold_options
 detailed_placement
 check_placement -verbose
 check_endpoints

@@ -62,8 +62,8 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $sle
     repair_design -slew_margin $eco_slew_margin -max_utilization $utilization_limit
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $utilization_limit
     set hold_options {}
-    if {[info commands tool_eco_hold_options] ne ""} {
-        set hold_options [tool_eco_hold_options]
+    if {[info commands tool_hold_options] ne ""} {
+        set hold_options [tool_hold_options]
     }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $utilization_limit {*}$hold_options
 

@@ -34,13 +34,13 @@ $(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_power_grid.odb $(call stamp,3_sca
 $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_scan_swap.odb $(call stamp,4_global_place,flow/global_place.tcl flow/settings/place.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,4_global_place,global_place)
 
-$(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/4_global_place.odb $(call stamp,5_scan_stitch,flow/scan_stitch.tcl flow/settings/scan.tcl $(FLOW_COMMON),$(FLOW_TEXT))
+$(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/4_global_place.odb $(call stamp,5_scan_stitch,flow/scan_stitch.tcl flow/scan_chains.tcl flow/settings/scan.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,5_scan_stitch,scan_stitch)
 
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_scan_stitch.odb $(call stamp,6_place,flow/place.tcl flow/settings/place.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,6_place,place)
 
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_place.odb $(call stamp,7_cts,flow/cts.tcl flow/clock_report.tcl flow/settings/cts.tcl $(FLOW_COMMON),$(FLOW_TEXT))
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_place.odb $(call stamp,7_cts,flow/cts.tcl flow/clock_report.tcl flow/scan_chains.tcl flow/settings/cts.tcl flow/settings/scan.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,7_cts,cts)
 
 $(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_cts.odb $(call stamp,8_global_route,flow/global_route.tcl flow/settings/route.tcl $(FLOW_COMMON),$(FLOW_TEXT))
@@ -141,6 +141,12 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings 
 .PHONY: floorplan_check floorplan_check_bad_case
 floorplan_check: $(FLOW_BUILD)/6_place.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/6_place.def --chains $(FLOW_BUILD)/prs_scan_chains.json \
+		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
+
+# The chains as the clock tree stage cut them again, on the final layout
+.PHONY: floorplan_check_final
+floorplan_check_final: final_files
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/final.def --chains $(SCAN_CHAINS) \
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
 # The check must fail on a known bad layout

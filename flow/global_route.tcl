@@ -19,7 +19,11 @@ set utilization_limit [expr {100 * $place_utilization_max}]
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin -max_utilization $utilization_limit
-    repair_timing -hold -hold_margin $route_hold_margin -max_utilization $utilization_limit
+    set hold_options {}
+    if {[info commands tool_hold_options] ne ""} {
+        set hold_options [tool_hold_options]
+    }
+    repair_timing -hold -hold_margin $route_hold_margin -max_utilization $utilization_limit {*}$hold_options
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_dir/8_global_route_congestion.rpt
     estimate_parasitics -global_routing

@@ -7,77 +7,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Clock domain of a register: the clock port that its clock pin traces back
-# to through buffers and clock gates.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set master [[$driver getInst] getMaster]
-        switch -glob [$master getName] {
-            ICG* {set net [net_of [$driver getInst] CLK]}
-            BUF* - CKBUF* - HB* {set net [net_of [$driver getInst] A]}
-            default {return ""}
-        }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
 
-proc location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Serpentine order over horizontal bands keeps each link of a chain short.
+# Chains of equal length in placement order. Inside a chain the registers of
+# the majority clock come first, so a chain changes clock at most once.
 set band [expr {round($scan_band_height * $dbu)}]
-proc serpentine_key {x y} {
-    set row [expr {$y / $::band}]
-    if {$row % 2} {
-        set x [expr {1000000000 - $x}]
-    }
-    return [format "%06d %012d" $row $x]
-}
-
-# Scan registers
 set registers {}
-set unclocked {}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [clock_root [net_of $inst CLK]]
-    if {$clock eq ""} {
-        lappend unclocked [$inst getName]
-        continue
-    }
-    lassign [location $inst] x y
-    lappend registers [list [serpentine_key $x $y] $clock $inst]
-}
-if {[llength $unclocked] > 0} {
-    error "scan registers with no traceable clock: [lrange $unclocked 0 9]"
+foreach pair [scan_registers $block] {
+    lassign $pair inst clock
+    lassign [scan_location $inst] x y
+    lappend registers [list [serpentine_key $x $y $band] $clock $inst]
 }
 set registers [lsort -index 0 $registers]
-set total [llength $registers]
-puts "scan: $total registers in $scan_chains chains"
+puts "scan: [llength $registers] registers in $scan_chains chains"
 
-# Chains of equal length along that order. Inside a chain the registers of
-# the majority clock come first, so a chain changes clock at most once.
 set chains {}
-set first 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
-    set members [lrange $registers $first [expr {$first + $length - 1}]]
-    incr first $length
+foreach members [balanced_chains $registers $scan_chains] {
     set counts {}
     foreach member $members {
         dict incr counts [lindex $member 1]
@@ -91,25 +36,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
     }
-    # A chain must not end on a synchronizer's first stage, because its
-    # scan-out would then carry an input still settling from the other domain.
-    set last [expr {[llength $sorted] - 1}]
-    if {[regexp $sync_first_stage [[lindex $sorted $last 2] getName]]} {
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            set candidate [lindex $sorted $index]
-            if {![regexp $sync_first_stage [[lindex $candidate 2] getName]] \
-                    && [lindex $candidate 1] eq [lindex $sorted $last 1]} {
-                set sorted [lreplace $sorted $index $index [lindex $sorted $last]]
-                set sorted [lreplace $sorted $last $last $candidate]
-                break
-            }
-        }
-    }
-    lappend chains $sorted
+    lappend chains [keep_synchronizer_off_end $sorted $sync_first_stage]
 }
 
 # Stitching
-set lockup_master [$db findMaster $lockup_cell]
 set out_buffer_master [$db findMaster $scan_out_buffer]
 proc drop_driver {inst} {
     set inputs {}
@@ -135,52 +65,11 @@ proc drop_driver {inst} {
         }
     }
 }
-proc place_near {inst anchor} {
-    lassign [location $anchor] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-set chain_file [open $flow_dir/prs_scan_chains.json w]
-puts $chain_file "\{\n  \"flop_output\": \"QN\",\n  \"chains\": \["
-set lockups 0
+set chain_entries {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous_net $input_net
-    set previous_clock ""
-    set previous_inst ""
-    set cells {}
-    set wire 0
-    foreach member $members {
-        lassign $member key clock inst
-        if {$previous_inst ne ""} {
-            lassign [location $previous_inst] x0 y0
-            lassign [location $inst] x1 y1
-            incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        }
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
-            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}"]
-            [$latch findITerm D] connect $previous_net
-            [$latch findITerm CLK] connect [net_of $previous_inst CLK]
-            set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-            [$latch findITerm Q] connect $previous_net
-            place_near $latch $previous_inst
-            lappend cells [format "{\"instance\": \"%s\", \"clock\": \"%s\", \"kind\": \"lockup\"}" \
-                [string map {\\ ""} [$latch getName]] $previous_clock]
-            incr lockups
-        }
-        [$inst findITerm SI] connect $previous_net
-        set output_net [net_of $inst QN]
-        if {$output_net eq "NULL"} {
-            set output_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-            [$inst findITerm QN] connect $output_net
-        }
-        lappend cells [format "{\"instance\": \"%s\", \"clock\": \"%s\", \"kind\": \"flop\"}" \
-            [string map {\\ ""} [$inst getName]] $clock]
-        set previous_net $output_net
-        set previous_clock $clock
-        set previous_inst $inst
-    }
+    lassign [stitch_chain $block $chain $members $input_net] last_net last_inst cells wire
 
     # The RTL ties scan_out low: drop that driver, and its tie cell once it
     # drives nothing else, then buffer the last flop onto the port.
@@ -192,20 +81,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     set buffer [odb::dbInst_create $block $out_buffer_master "scan_out_buffer_${chain}"]
-    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm A] connect $last_net
     [$buffer findITerm Y] connect $port_net
-    place_near $buffer $previous_inst
+    lassign [scan_location $last_inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 
-    puts $chain_file [format "    {\"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"cells\": \[" \
-        $chain $chain [llength $members]]
-    puts $chain_file "      [join $cells ",\n      "]"
-    puts $chain_file [format "    \]}%s" [expr {$chain < $scan_chains - 1 ? "," : ""}]]
-    puts [format "chain %d: %d registers, %.0f um of links, clocks %s" $chain [llength $members] \
-        [expr {double($wire) / $dbu}] [lsort -unique [lmap member $members {lindex $member 1}]]]
+    lappend chain_entries [list [llength $members] $cells]
+    puts [format "chain %d: %d registers, %.0f um of links, clocks %s" $chain [llength $members] $wire \
+        [lsort -unique [lmap member $members {lindex $member 1}]]]
 }
-puts $chain_file "  \]\n\}"
-close $chain_file
-puts "scan: $lockups lockup latches"
+write_chain_file $flow_dir/prs_scan_chains.json $chain_entries
+puts "scan: [regexp -all {"lockup"} $chain_entries] lockup latches"
 
 # scan_en tree: leaves in chain order, then levels of trunk buffers until the
 # port drives few enough.
@@ -222,8 +109,8 @@ set buffer_master [$db findMaster $scan_enable_leaf_buffer]
 while {[llength $loads] > $scan_enable_trunk_fanout} {
     set keyed {}
     foreach iterm $loads {
-        lassign [location [$iterm getInst]] x y
-        lappend keyed [list [serpentine_key $x $y] $iterm]
+        lassign [scan_location [$iterm getInst]] x y
+        lappend keyed [list [serpentine_key $x $y $band] $iterm]
     }
     set keyed [lsort -index 0 $keyed]
     set inputs {}
@@ -241,7 +128,7 @@ while {[llength $loads] > $scan_enable_trunk_fanout} {
             set iterm [lindex $item 1]
             $iterm disconnect
             $iterm connect $net
-            lassign [location [$iterm getInst]] x y
+            lassign [scan_location [$iterm getInst]] x y
             incr sum_x $x
             incr sum_y $y
         }

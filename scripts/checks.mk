@@ -78,8 +78,8 @@ $(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
 
-# Scan shift: the chain list that the scan stitching stage writes
-SCAN_CHAINS ?= $(BUILD)/flow/prs_scan_chains.json
+# Scan shift: the chain list as the clock tree stage cut it again
+SCAN_CHAINS ?= $(BUILD)/flow/prs_scan_chains_cts.json
 SCAN_DIR = $(CHECKS_BUILD)/scan
 
 $(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) $(call stamp,scan_chains,scripts/scan_chains.py)
@@ -98,3 +98,13 @@ power_ratio: $(POWER_DIR)/virus.vcd $(POWER_DIR)/workload.vcd scripts/power_rati
 	$(PYTHON) scripts/power_ratio.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
 		--virus $(POWER_DIR)/virus.vcd --workload $(POWER_DIR)/workload.vcd \
 		--output $(POWER_DIR)/report --threads $(THREADS)
+
+# Hold buffers of the final stage, by the kind of path that they delay
+HOLD_REPORT = $(CHECKS_BUILD)/hold_buffers.txt
+
+.PHONY: hold_buffers
+hold_buffers: final_files
+	@mkdir -p $(CHECKS_BUILD)
+	HOLD_DB=$(FLOW_BUILD)/$(FINAL_STAGE).odb HOLD_REPORT=$(HOLD_REPORT) $(PNR) scripts/hold_buffers.tcl \
+		> $(CHECKS_BUILD)/hold_buffers.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/hold_buffers.log; exit 1; }
+	@cat $(HOLD_REPORT)
