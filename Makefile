@@ -26,6 +26,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 # Continuous integration: the test command of the README
 # The flow runs through global placement, scan stitching and legalization; the
