@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. Each finding
 below was shown with a failing case, and the plan was changed before the RTL was
 written. A second set of cases (S1 to S5) was found later by reading the plan
 and the requirements. The last column names the test or run that covers the
-case; its result is in the runs table.
+case, and the section Results gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,11 @@ case; its result is in the runs table.
        engine count nearest 50,000 cells could give three engines and 337.5 Mpps,
        and a mixed workload would hide the loss.
      - high
-     - Four engines, as the 14 macros require; both counts recorded at trial
-       synthesis. FIGURE mpps counts heads per clk_core cycle and is printed by
-       the full-depth virus run as well as the workload run.
-     - trial synthesis record; bench runs virus and workload; goal bench_mpps
+     - Four engines, as the 14 macros require, and both counts recorded at
+       trial synthesis. The planned cell figure, not the engine count, is
+       corrected to about 86,000. FIGURE mpps counts heads per clk_core cycle
+       and is printed by the full-depth virus run as well as the workload run.
+     - trial synthesis record, bench runs virus and workload, goal bench_mpps
    * - R2
      - Rows committed one by one into the one live table while only the extract
        program had banks, so a head could be parsed by a mix of old and new rows,
@@ -46,30 +47,30 @@ case; its result is in the runs table.
      - A field beyond the packet is known only when the extract word arrives, a
        cycle after the loop has moved on, so a later ending was reported.
      - medium
-     - The extract stage owns field endings and discards later transitions; the
-       first ending in parse order wins.
+     - The extract stage owns field endings and discards later transitions,
+       and the first ending in parse order wins.
      - bench run endings (in_len 60, field at bytes 64 and 65)
    * - R5
      - The next key was checked on accepting rows too, so a row that accepts near
        the end of the head reported a key error.
      - medium
-     - The next key is read only when the next state is not accept or reject;
-       order within a transition is field, accept or reject, key, depth.
-     - bench run endings; reference model
+     - The next key is read only when the next state is not accept or reject.
+       The order within a transition is field, accept or reject, key, depth.
+     - bench run endings, reference model
    * - R6
      - A row revisited for a header stack writes one container twice with no
        defined winner.
      - medium
      - The later write wins, field 1 over field 0, and every write sets the mask
-       bit; unwritten containers read zero.
+       bit. Unwritten containers read zero.
      - bench run endings (MPLS stack case)
    * - R7
      - With readies driven only from flops, a reset sampled in a handshake cycle
        loses the beat, or leaves an AXI write without a response.
      - high
      - in_ready and out_valid are ANDed with rst_core_n and the AXI readies with
-       rst_cfg_n; the reset pins sit beside the ports they gate and have input
-       delays.
+       rst_cfg_n. The reset pins sit beside the ports they gate and have
+       input delays.
      - bench run resets
    * - R8
      - Two beats with in_sop in a row shift every later head by a beat or leave a
@@ -80,53 +81,56 @@ case; its result is in the runs table.
      - bench run endings, traffic continues after the case
    * - R9
      - BIST started in traffic overwrites finished FIFO slots and the extract
-       programs; trst_n in a run drops the start; done and fail reach tck
-       unsynchronized.
+       programs. trst_n in a run drops the start, and done and fail reach
+       tck unsynchronized.
      - medium
      - BIST starts only on a drained block, holds in_ready and out_valid low,
-       answers extract accesses with SLVERR and flags the programs lost; trst_n
-       does not stop a run; done is synchronized and the data frozen before it.
-     - bench run mbist; crossings check
+       answers extract accesses with SLVERR and flags the programs lost.
+       trst_n does not stop a run, and done is synchronized with the data
+       frozen before it.
+     - bench run mbist, crossings check
    * - R10
      - In shift mode a 100 MHz tester clock gives clk_cfg 50 MHz, so a chain
        segment behind a lockup latch loses every other bit.
      - medium
      - Shift mode requires clk_cfg equal to clk_core (the chip bypasses its
-       divider), stated in the integration notes; the shift constraints make
+       divider), stated in the integration notes. The shift constraints make
        clk_cfg a divide-by-1 clock.
-     - shift constraints; scan shift simulation
+     - shift constraints, scan shift simulation
    * - R11
      - The loop budget left out fan-out and wire: LVT at SS needs about 1,050 ps
        against about 1,000 available.
      - high
-     - Loop built in SLVT, comparators among the head registers, rule-store wires
-       on two-cycle paths, SLVT share planned and counted.
-     - placed timing at SS; SLVT share script
+     - SLVT allowed in the loop, comparators among the head registers,
+       rule-store wires on two-cycle paths, SLVT share planned and counted.
+     - placed timing at SS, SLVT share script
    * - R12
-     - One feed point per bump drops about 5.9% against 2.4%; no straps below M8;
-       the kit's fakeram Liberty charges 2.4 mW per macro, three times the stated
-       0.8 mW of a 64x28.
+     - One feed point per bump drops about 5.9% against 2.4%, and there are no
+       straps below M8. The kit's fakeram Liberty charges 2.4 mW per macro,
+       three times the stated 0.8 mW of a 64x28.
      - high
-     - M1 and M2 rails, M5 and M6 straps, a wide M8 and M9 mesh on the bump
-       pitch, feed points under each pad, SRAM pairs apart, macro power from
-       derived Liberty views scaled to 3.5 and 0.8 mW.
-     - sign-off ir; IR map script at 1.25 times
+     - M1 and M2 rails, M5 to M7 straps, an M8 and M9 mesh under the bumps,
+       feed points under each pad, SRAM pairs apart, macro power from derived
+       Liberty views scaled to 3.5 and 0.8 mW. After signoff_1 the M9 straps
+       became 2 um wide, the deck's limit, with about four of each net under
+       a pad.
+     - sign-off ir, IR map script at 1.25 times
    * - R13
-     - LEF footprints make the macros 15,913 um2, so S is near 255 um; mirroring
+     - LEF footprints make the macros 15,912 um2, so S is near 255 um. Mirroring
        the south-west quadrant turns the SRAMs a quarter turn and puts them on
        the AXI edge.
      - medium
-     - S from LEF footprints; R0 or MY only; SRAM pairs in columns facing their
-       engine; south-west planned on its own.
+     - S from LEF footprints, R0 or MY only, SRAM pairs in columns facing
+       their engine, and the south-west planned on its own.
      - floorplan target script in CI
    * - R14
      - A core-reset flop driving an AXI ready over a half-period path gets 76 ps,
        and skew between the trees makes every core-to-cfg path worse.
      - medium
-     - AXI readies from clk_cfg flops and rst_cfg_n; SLVERR from a clk_cfg copy of
-       the core reset state; core-to-cfg paths flop to flop; clk_cfg balanced to
-       clk_core at the crossing flops.
-     - sign-off slack in func; bench run resets
+     - AXI readies from clk_cfg flops and rst_cfg_n, SLVERR from a clk_cfg
+       copy of the core reset state, core-to-cfg paths flop to flop, and
+       clk_cfg balanced to clk_core at the crossing flops.
+     - sign-off slack in func, bench run resets
    * - R15
      - A BIST comparator per bit costs about 2,700 XOR cells over 14 macros.
      - low
@@ -138,10 +142,10 @@ case; its result is in the runs table.
        word of an unsettled row number over the two-cycle path and writing a wrong
        container.
      - high
-     - No transition reaches the extract stage in the hold cycle; the multicycle
+     - No transition reaches the extract stage in the hold cycle. The multicycle
        path names only endpoints that are held then, the SRAM enable included,
        and RTL assertions check all of them at every commit.
-     - RTL assertions in bench run update; constraints review of the exception
+     - RTL assertions in bench run update, constraints review of the exception
    * - S2
      - A one-cycle core reset between two clk_cfg edges was missed by the cfg
        copy, so the slave waited for an answer that never came.
@@ -154,8 +158,8 @@ case; its result is in the runs table.
      - March C- with solid words only writes equal values to neighbouring bits,
        so a short between two bits of a word passes BIST.
      - medium
-     - A second March C- pass with alternating bits; the collars reduce even and
-       odd bits separately.
+     - A second March C- pass with alternating bits, and the collars reduce
+       even and odd bits separately.
      - bench runs mbist (both backgrounds run) and bist_short (short planted
        between bits 4 and 5 of every macro)
    * - S4
@@ -175,14 +179,33 @@ case; its result is in the runs table.
 Results
 -------
 
-In the last two whole sign-off runs, which passed, every bench run named above
-passed on the RTL and on both netlists (gatesim), with 450 Mpps in the virus
-and workload runs (R1). The update run raised none of the commit-hold
-assertions (S1). The bench run bist_short plants a short between bits 4 and 5
-in every macro model, and BIST flagged all 14 macros (S3). Setup and hold were
-met in all three modes at SS, TT and FF, the paths between clk_core and
-clk_cfg included with their 20 ps (R11, R14, S4). The IR drop was 1.62% at
-1.25 times the steady virus power (R12), against 3%. The floorplan target
-check passes on the placed layout of that run (R13), and the collars hold
-no comparator per bit (R15: 392 clock gates and 85,766 cells at trial
-synthesis, with no XOR array in the collars).
+Every bench run named above passed on the RTL and on both netlists in
+signoff_2 and signoff_3, the two whole sign-off runs that passed. The
+figures below are from signoff_3 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - R1
+     - 450 Mpps in the virus and workload runs. Trial synthesis counted 85,766
+       cells with four engines and 71,698 with three.
+   * - R11, R14, S4
+     - Setup and hold were met in func, shift and mbist at SS, TT and FF, the
+       paths between clk_core and clk_cfg included with their 20 ps. The worst
+       setup slack was +52.8 ps at SS (the loop), the worst hold +6.5 ps at FF.
+   * - R12
+     - Static IR drop of 1.62% on VDD and 1.23% on VSS at 1.25 times the
+       steady virus power, against 3%.
+   * - R13
+     - The floorplan and scan target check passed 25 of 25 on the placed
+       layout.
+   * - R15
+     - 392 clock gates and 85,766 cells at trial synthesis, with no XOR array
+       in the collars.
+   * - S1
+     - The update run raised none of the commit-hold assertions.
+   * - S3
+     - The bench run bist_short plants a short between bits 4 and 5 in every
+       macro model, and BIST flagged all 14 macros.

@@ -1,11 +1,12 @@
 Interface of the prs parser block
 ==================================
 
-This document gives everything that can be seen at the ports of ``prs``:
-the signals, the head and header-vector formats, the parse that turns one into
-the other, the configuration registers, the test access port, and the outcome
-wherever two requests meet on one address or resource. The testbench and the
-reference model are written from it.
+``prs`` takes the first 128 bytes of each packet (the head), parses them
+against a rule table that software writes over AXI4-Lite, and hands on one
+header vector per head in arrival order. This document specifies what can be
+seen at its ports, including the outcome wherever two requests meet on one
+address or resource. The testbench and the reference model are written from
+it.
 
 Clocks and resets
 -----------------
@@ -39,7 +40,7 @@ Clocks and resets
      - Asynchronous reset of the test access port alone, active low.
 
 A reset may be as short as one cycle of its own clock. Each reset acts on its
-own domain only; the section `Resets`_ gives what the other domains see.
+own domain only, and the section `Resets`_ gives what the other domains see.
 
 Head input
 ----------
@@ -73,7 +74,7 @@ Head input
 A head is the first 128 bytes of a packet, sent as beat 0 (in_sop high) and
 beat 1 (in_sop low). Both beats are always sent, also for packets shorter than
 128 bytes. Byte ``i`` of the head exists for the parse only if
-``i < min(in_len, 128)``; the contents of other bytes are ignored.
+``i < min(in_len, 128)``. The contents of other bytes are ignored.
 
 in_sop decides the framing:
 
@@ -118,8 +119,8 @@ Header vector output
 
 One header vector leaves for every head, framing errors included, in the
 order in which the heads arrived. out_valid never waits for out_ready. Once
-out_valid is high, the vector and out_valid hold until it is taken. A container whose mask bit is clear reads as
-zero.
+out_valid is high, the vector and out_valid hold until it is taken. A
+container whose mask bit is clear reads as zero.
 
 .. list-table:: Parse endings (out_error)
    :header-rows: 1
@@ -222,11 +223,11 @@ and the byte after it as the next key.
      - Byte offset ``o`` in the window, 0 to 31.
    * - 2:0
      - width
-     - Width code ``w``; the field has ``2(w+1)`` bits (2 to 16).
+     - Width code ``w``. The field has ``2(w+1)`` bits (2 to 16).
 
 The field is the top ``2(w+1)`` bits of ``{B[c+o], B[c+o+1]}``, right-aligned
 and zero-extended in its container. A field of 8 bits or fewer (``w`` up to 3)
-reads only ``B[c+o]``; a wider one also reads ``B[c+o+1]``, which may lie just
+reads only ``B[c+o]``, and a wider one also reads ``B[c+o+1]``, which may lie just
 past the 32-byte window. For example, ``w = 1`` at offset 0 of an IPv4 header
 gives the version, and ``w = 7`` gives a whole 16-bit word.
 
@@ -255,15 +256,15 @@ address and 32-bit data. All ports start with ``cfg_``.
 The slave serves one access at a time. Write address and write data may come
 in either order or together. When a complete write and a read are presented in
 the same cycle, the write is done first, so a read of the same address returns
-the new value. Responses are OKAY (0) or SLVERR (2); read data is zero with
+the new value. Responses are OKAY (0) or SLVERR (2), and read data is zero with
 SLVERR. An access gets SLVERR and has no effect when:
 
-- its address is not in the map below, or not a multiple of 4;
-- it is a write with any byte strobe low (only whole words are written);
-- it writes a read-only register;
+- its address is not in the map below, or not a multiple of 4
+- it is a write with any byte strobe low (only whole words are written)
+- it writes a read-only register
 - it reaches the extract programs while memory BIST holds the block, or names an
-  engine that is not built;
-- the core is in reset (see `Resets`_).
+  engine that is not built
+- the core is in reset (see `Resets`_)
 
 Registers
 ---------
@@ -352,11 +353,11 @@ state words together with the written action word into row ``r`` in one cycle.
 Reads of the three words return the committed row, never the staging register.
 Software must therefore write KEY, STATE and ACTION of a row in that order.
 Offset 0xC of each row is not mapped. State 62 is ACCEPT and state 63 is
-REJECT; a row may name them as next state. After reset no row is valid.
+REJECT, and a row may name them as next state. After reset no row is valid.
 
 The extract programs are held in SRAM, one per engine. Each engine keeps its
 own copy, so software writes the same word to every engine. Their contents are
-not reset; software writes every word that a valid row can select.
+not reset. Software writes every word that a valid row can select.
 
 Program updates
 ---------------
@@ -387,7 +388,8 @@ Test access port and scan
      - IEEE 1149.1 test mode select and data in, sampled on the rising edge of tck.
    * - tdo
      - out
-     - Test data out, changes on the falling edge of tck; 0 outside Shift-IR and Shift-DR.
+     - Test data out. It changes on the falling edge of tck and is 0 outside
+       Shift-IR and Shift-DR.
    * - scan_en
      - in
      - Scan shift enable. Held at 0 in operation.
@@ -438,7 +440,7 @@ down(r0, w1); down(r1, w0); up(r0)) twice, first with solid words (all zeros,
 all ones) and then with alternating bits (0101 and 1010), so that shorts and
 coupling between neighbouring bits of a word are found. At the end, done is
 set, the fail bits are final, STATUS.PROGRAMS_LOST is set and traffic resumes.
-Rules and start entries are flops and are kept; the extract programs, head
+Rules and start entries are flops and are kept. The extract programs, head
 buffers and output FIFO are overwritten. A rising edge of the start request
 during a run is ignored, and trst_n does not stop a run. rst_core_n stops it
 and clears done and the fail bits. A run takes about 1,300 clk_core cycles
@@ -463,7 +465,7 @@ Resets
        SLVERR, also for a reset of one clk_core cycle. The test access port is
        unaffected.
    * - rst_cfg_n
-     - The AXI4-Lite slave returns to idle; a response that was due is lost.
+     - The AXI4-Lite slave returns to idle, and a response that was due is lost.
        cfg_awready, cfg_wready and cfg_arready are low while it is low and high
        in the first cycle after it rises.
      - A write that was already passed to the core either takes effect completely
@@ -471,15 +473,15 @@ Resets
    * - trst_n
      - The test access port goes to Test-Logic-Reset with IDCODE selected, and
        the BIST start request drops.
-     - A running BIST run goes on; traffic and configuration are unaffected.
+     - A running BIST run goes on. Traffic and configuration are unaffected.
 
 After rst_core_n rises, an access that the slave starts in the first clk_cfg
 cycle gets SLVERR and has no effect. The slave starts an access when its
 address (and, for a write, its data) is there and no earlier access is still
 waiting for its response, so an access accepted behind a pending one starts
 only once that one is answered. From the fourth clk_cfg cycle after
-the release every access is served normally; in between either outcome can
-occur. A beat offered in the first clk_core cycle after release is accepted
+the release every access is served normally, and in between either outcome
+can occur. A beat offered in the first clk_core cycle after release is accepted
 (in_ready is high). After rst_cfg_n rises, an access in the first clk_cfg cycle
 is accepted and served normally. A beat that is offered in the cycle in which
 rst_core_n is first sampled low is not taken, since in_ready is already low in
@@ -498,23 +500,24 @@ Requests that meet
        bank has the row valid uses the old row for the transitions before the
        commit and the new row after it. Which transition of which head sees the
        change is not defined, so live rewrites of rows valid in a busy bank give
-       heads a mix of old and new rows; the bank flip avoids this.
+       heads a mix of old and new rows. The bank flip avoids this.
    * - Extract word access while its engine parses
      - The access takes the engine's program SRAM for one cycle and the engine
        waits that cycle, or longer when a transition's read or a rule commit
-       holds the port already. A head that uses the written word sees the old or the new
-       word; which one is not defined.
+       holds the port already. A head that uses the written word sees the old
+       or the new word, and which one is not defined.
    * - CONTROL.BANK write while heads arrive
      - Heads accepted before the write's address handshake use the old bank,
-       heads accepted after its response the new one, and heads in between either;
-       the heads that use the old bank all arrived before those that use the new.
+       heads accepted after its response the new one, and heads in between
+       either. The heads that use the old bank all arrived before those that
+       use the new.
    * - START write while heads arrive
      - As for CONTROL.BANK: each head reads its bank and its start entry in the
        cycle after its beat-0 handshake, which lies inside that window.
    * - PAUSE set in the middle of a head
-     - Beat 1 of the open head is still taken; in_ready drops after it.
+     - Beat 1 of the open head is still taken, and in_ready drops after it.
    * - MBIST start under traffic
-     - As PAUSE, then the block drains and the run starts; extract program
+     - As PAUSE, then the block drains and the run starts. Extract program
        accesses get SLVERR from the start request until done.
    * - A read and a write to one register in one cycle
      - The write is done first.

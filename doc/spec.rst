@@ -7,7 +7,11 @@ group. The block takes the first 128 bytes of every packet (the head) from the
 ingress buffer, walks a 32-row ternary rule table for up to eight transitions
 per head, copies the selected fields into 32 containers of 16 bits, and hands
 the header vector to the first match-action stage in arrival order. It is one
-flat block in ASAP7 at 900 MHz, with about 50,000 cells and 14 SRAM macros.
+flat block in ASAP7 at 900 MHz, with about 86,000 cells and 14 SRAM macros.
+The plan gave about 50,000 cells. Four engines are needed for the 14 macros
+and for 450 Mpps, and trial synthesis counted 85,766 cells with four engines
+(71,698 with three), so the planned figure was corrected rather than the
+engine count. The netlist of signoff_3 has 85,736 synthesized cells.
 
 The rules follow the single-table TCAM parser of "ParserHawk:
 program-synthesis-based parser compilation" (sections 2.1, 3.1 and 4,
@@ -18,7 +22,7 @@ MPLS is walked by one row. The compiler that produces the rows is software and
 is not part of the block.
 
 What is visible at the ports and registers is specified in the Ilion-PRS
-interface document; this document describes how the block does it, and derives
+interface document. This document describes how the block does it, and derives
 its sizes and margins.
 
 Block diagram
@@ -57,13 +61,13 @@ Units
    * - prs_head_buffer
      - core
      - Per engine: two 64x256 SRAMs side by side hold 32 heads of two beats.
-       Writes on arrival take the port; the engine reads in the free cycles.
+       Writes on arrival take the port, and the engine reads in the free cycles.
    * - prs_engine
      - core
      - Per engine: two 128-byte head registers and the one-cycle transition loop.
    * - prs_rule_store
      - core
-     - 32 rows in flops shared by all engines; commits row writes and holds the
+     - 32 rows in flops shared by all engines. Commits row writes and holds the
        engines for the cycle after each commit.
    * - prs_extract
      - core
@@ -71,7 +75,7 @@ Units
        field endings and the hold register.
    * - prs_order_tracker
      - core
-     - 64-slot reorder buffer with done, mask and error per slot; in-order release.
+     - 64-slot reorder buffer with done, mask and error per slot, released in order.
    * - prs_out_fifo
      - core
      - Two 64x256 SRAMs side by side holding 64 header vectors by slot, and the
@@ -160,7 +164,7 @@ setup and hold uncertainty between the two clocks, and the clk_cfg tree is
 balanced to clk_core's insertion at the crossing flops.
 
 tck is asynchronous. The BIST start request crosses into clk_core through a
-two-flop synchronizer, and the done flag crosses back the same way; the fail
+two-flop synchronizer, and the done flag crosses back the same way. The fail
 bits are frozen before done rises and are read only while the synchronized done
 is set.
 
@@ -190,7 +194,7 @@ reset, and the slave answers a request that the reset cut off with SLVERR.
      - what is timed
    * - func
      - clk_core 900 MHz, clk_cfg 450 MHz, tck 50 MHz
-     - mission paths; scan_en and test_mode held at 0
+     - mission paths, with scan_en and test_mode held at 0
    * - shift
      - clk_core 100 MHz from the tester, clk_cfg equal to it, tck 50 MHz
      - scan chains with scan_en and test_mode at 1
@@ -200,6 +204,8 @@ reset, and the slave answers a request that the reset cut off with SLVERR.
 
 Timing targets are at the SS corner (0.63 V, 100 C) with 5% on-chip variation
 on cells and wires, 35 ps setup and 8 ps hold uncertainty, and hold also at FF.
+The SRAM macros get 10% in place of 5%, because their single typical view
+serves every corner.
 
 The transition loop
 -------------------
@@ -232,8 +238,15 @@ An LVT estimate from the Liberty at real loads came to about 1,050 ps:
    * - wire inside the engine
      - 50 ps
 
-So the loop is built in SLVT, which takes it to about 860 ps, and its SLVT cells
-are counted against the cap of 32% of all cells. Three choices keep it short.
+So the loop may use SLVT, which the same estimate puts at about 860 ps, and
+its SLVT cells are counted against the cap of 32% of all cells. In practice
+synthesis uses little of it. With a leakage price on SLVT it builds the loop
+to 950 ps, 100 ps inside the budget to leave room for layout wire, and trial
+synthesis put 1.5% of the cells in SLVT. Layout repair raised the share to
+13.1% in signoff_3, where the loop was still the worst setup path at SS, with
++52.8 ps.
+
+Three choices keep the loop short.
 The comparators sit among the engine's head registers, not at the rule store.
 The key position for every row is formed in parallel with the match, from the
 cursor and a per-row sum of advance and key offset that changes only with the
@@ -246,7 +259,7 @@ in the RTL check the hold at every commit.
 
 Parse endings are found where their data is. The loop finds no match, accept,
 reject, key beyond and depth. The extract stage finds a field beyond the packet
-or the head one or two cycles later; it then discards the head's later
+or the head one or two cycles later. It then discards the head's later
 transitions, and the first ending in parse order is reported. The next key is
 read only when the next state is not accept or reject.
 
@@ -263,16 +276,16 @@ Memories
    * - fakeram7_64x256
      - 8
      - u_engine[e].u_head.u_sram_lo, _hi
-     - Writes on arrival take the port, two per head; the engine reads two
+     - Writes on arrival take the port, two per head. The engine reads two
        beats per head in the free cycles.
    * - fakeram7_64x28
      - 4
      - u_engine[e].u_extract.u_program
-     - One read per transition; an AXI access holds that engine for one cycle.
+     - One read per transition. An AXI access holds that engine for one cycle.
    * - fakeram7_64x256
      - 2
      - u_out_fifo.u_sram_lo, _hi
-     - Even cycles write, engines in turn; odd cycles read.
+     - Even cycles write, engines in turn, and odd cycles read.
 
 The extract word holds two 14-bit field descriptors and is addressed by
 {bank, row}. The kit ships no simulation model for these macros, so the project
@@ -280,7 +293,7 @@ has its own (sim/). Each SRAM input has 50 ps of hold at every corner, so the
 clock plan clocks the SRAMs about 20 ps early against the flops that drive them,
 taken from the setup slack of those paths, rather than adding hold buffers. The
 macro LEF footprints are 33.25 x 46.8 um (1,556 um2) and 14.63 x 6.0 um (88 um2),
-15,913 um2 in all.
+15,912 um2 in all.
 
 Program updates
 ---------------
@@ -291,8 +304,8 @@ active bank and its start entry when its first beat arrives, and keeps them for
 its whole parse. So a bank flip takes effect in arrival order, and software can
 prepare a whole new program in the idle bank while traffic runs on the other.
 A status bit per bank says when no head in flight uses it. Rows that are valid
-in the busy bank can still be rewritten live; the interface document states
-what a head in flight then sees.
+in the busy bank can still be rewritten live, and the interface document
+states what a head in flight then sees.
 
 Test
 ----
@@ -311,7 +324,7 @@ containers, the rule rows, the counters and the idle SRAMs.
 Memory BIST runs March C- on all 14 macros in parallel at 900 MHz, once with
 solid words and once with alternating bits. The collars compare by AND and OR
 reduction over the even bits and over the odd bits of a word, not with a
-comparator per bit; the alternating background is what finds a short between
+comparator per bit. The alternating background is what finds a short between
 two neighbouring bits, which solid words alone write to equal values. A run
 starts only on a drained block.
 
@@ -345,7 +358,8 @@ of the L's area, which is 0.75 S^2. The plan's 10,000 um2 of cells gave S near
      - 274.32^2 = 75,251 um2
 
 Utilization over the L is then 53.05% for the netlist and about 58% once
-placement has added buffers and scan flops. The first 24.3 um along the south
+placement has added buffers and scan flops. In signoff_3 it was 53.01%
+synthesized, 57.5% placed and 59.5% routed. The first 24.3 um along the south
 edge of the west leg stay free of macros for the AXI logic.
 
 .. list-table::
@@ -360,15 +374,24 @@ edge of the west leg stay free of macros for the AXI logic.
    * - header vector (out_*)
      - west
      - 555 ps
-   * - AXI4-Lite (cfg_*), rst_cfg_n
+   * - AXI4-Lite (cfg_*)
      - south edge of the west leg
      - 1,000 ps on clk_cfg
-   * - clk_core, clk_cfg, rst_core_n
+   * - rst_cfg_n
+     - south edge of the west leg
+     - 560 ps on clk_cfg
+   * - clk_core, clk_cfg
      - north-west corner
      - 
-   * - test access port, scan
+   * - rst_core_n
+     - north-west corner
+     - 280 ps
+   * - tms, tdi, tdo
      - east edge of the north leg
-     - set for shift mode
+     - 4 ns of the tck half period
+   * - scan_in, scan_out
+     - east edge of the north leg
+     - 500 ps (4 ns of the 10 ns tester cycle in shift)
 
 The input budget leaves 1111 - 500 - 35 = 576 ps inside for the input flop's
 setup and the wire from the pin, and the output budget leaves 521 ps for clock
@@ -381,7 +404,8 @@ Engine 0's SRAM column stands flush against the east edge facing west, and
 engine 1's 20 um east of the inner corner facing east. Engine 3's column stands
 flush against the notch facing west, and engine 2's and the output FIFO's
 16.2 um from the west edge facing east. Each 64x28 sits under its engine's
-column. Every macro's pin edge keeps a 5.4 um channel clear of cells.
+column. Every macro's pin edge faces a 5.4 um channel that global placement
+keeps free, so that the pins can escape and repair buffers still find room.
 Macros keep their pins on a vertical edge (R0 or MY only). Each engine's SRAM
 pair is stacked in a column facing its engine, with a channel to a pin edge. The
 south-west quadrant is planned on its own, because a mirror of the north-east
@@ -391,7 +415,7 @@ engines 2 and 3 passes the inner corner through a register stage. The output
 FIFO, order tracker and output register sit at the west edge of the north-west
 quadrant, and the AXI slave and CSR at the south edge of the west leg. Both
 clock trees start at the north-west corner, on the L's axis of symmetry.
-Signals use M1 to M7; M8 and M9 carry only the grid.
+Signals are routed on M2 to M7, and M8 and M9 carry only the grid.
 
 Power
 -----
@@ -402,24 +426,27 @@ the bounding box's lower-left corner. Each bump lands on a pad about 25 um
 across, and the feed points are the M9 strap segments under that pad. Bumps
 over the notch feed the neighbour and are no source here.
 
-The grid has M1 and M2 rails, M5 and M6 straps and a wide M8 and M9 mesh on the
-bump pitch. It is denser over the comparator arrays and the SRAM pairs, where
-current peaks, and the strap pitch there is chosen against the tracks that the
-loop needs.
+The grid has M1 and M2 rails, M5, M6 and M7 straps, M8 pairs of 2 um straps on
+a 12.5 um pitch, and an M9 mesh of 2 um straps with VDD and VSS alternating at
+3 um, so that every pad lands on about four straps of its own net. The DRC deck
+caps M9 at 2 um, which rules out one wide strap per net under each pad. The
+grid is denser over the comparator arrays (extra M7 straps) and the SRAM
+columns (M5 at 2.7 um), where current peaks, and the strap pitch there is
+chosen against the tracks that the loop needs.
 
 The IR limit is 3% of each rail at 1.25 times the power-virus power. Static drop
 is linear in current, so it is judged as 3% / 1.25 = 2.4% at the virus power,
 15.1 mV at 0.63 V. The chip's own grid above the block takes its share of the
-drop on top; the block's share is this 2.4%.
+drop on top, and the block's share is this 2.4%.
 
 The power virus is the bench run ``+test=virus``: all engines on full-depth
 parses of random heads at one beat per cycle, keys toggling every cycle,
 out_ready high, and every SRAM accessed in every cycle that its port allows.
 The IR analysis counts each 64x256 at 3.5 mW and each 64x28 at 0.8 mW when
-active at 900 MHz (38.2 mW for the 14 macros), through run-time Liberty views
+active at 900 MHz (38.2 mW for the 14 macros), through derived Liberty views
 of the macros with only their power scaled. Those figures are estimates. The
 sustained workload ``+test=workload`` carries a mixed protocol set at one beat
-per cycle; the virus must draw at least 1.2 times its standard-cell power.
+per cycle. The virus must draw at least 1.2 times its standard-cell power.
 
 Sign-off
 --------
@@ -441,17 +468,23 @@ Sizes
 
    * - item
      - plan
+     - trial synthesis
+     - signoff_3
+   * - cells
+     - about 50,000 (50,000 to 60,000 with four engines)
+     - 85,766 with four engines, 71,698 with three
+     - 85,736 synthesized, 105,786 placed with taps, buffers and repairs
    * - flops
-     - about 19,000: head registers 8,200, containers and hold 4,300, rule store
-       2,000, reorder slots 2,400, the rest 2,100
-   * - cells at trial synthesis
-     - planned 50,000 to 60,000 with four engines; synthesized 85,766 with four
-       and 71,698 with three
+     - about 19,000 (head registers 8,200, containers and hold 4,300, rule
+       store 2,000, reorder slots 2,400, the rest 2,100)
+     - 23,326 with four engines
+     - 23,260 in the scan chains, plus the TAP
    * - macros
      - 10 x 1,556 um2 and 4 x 88 um2
+     - 14
+     - 14
 
-Four engines give the 14 macros and the 450 Mpps, so ENGINES stays 4 and the
-higher cell count corrects the planned figure, not the function. Each engine
-costs about 14,000 cells, mostly multiplexers: two 1,024-bit selects between
-its head registers and three 16-bit 128:1 byte-pair selects. Registers come to
-23,300 against the planned 19,000.
+ENGINES stays 4, and the higher cell count corrects the planned figure, not the
+function. Each engine costs about 14,000 cells, mostly multiplexers: two
+1,024-bit selects between its head registers and three 16-bit 128:1 byte-pair
+selects.
