@@ -10,6 +10,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $place_utilization_max}]
+remove_dead_cells
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -118,3 +118,59 @@ proc net_of {inst pin} {
     }
     return [$iterm getNet]
 }
+
+# Repair can leave buffers and inverters, and now and then a clock leaf
+# buffer, that drive nothing. Such cells go, with the nets that only they
+# drove, round by round until none is left. Port buffers stay.
+proc remove_dead_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]} {
+                continue
+            }
+            set outputs {}
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+                    incr loads
+                }
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                lappend outputs $net
+                if {$net eq "NULL"} {
+                    continue
+                }
+                incr loads [llength [$net getBTerms]]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {[llength $outputs] > 0 && $loads == 0} {
+                lappend dead [list $inst $outputs]
+            }
+        }
+        if {[llength $dead] == 0} {
+            break
+        }
+        foreach entry $dead {
+            lassign $entry inst outputs
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+        }
+    }
+    puts "dead cells removed: $removed"
+    return $removed
+}
