@@ -28,10 +28,10 @@ include scripts/checks.mk
 include tools/checks.mk
 include flow/handoff.mk
 
-# Continuous integration: the test command of the README
-# The flow runs through global placement, scan stitching and legalization; the
-# placed netlist is then proved equal to the RTL, the sign-off command judges the
-# constraints on that layout, and the floorplan and scan targets are checked.
+# Continuous integration (the README's test command)
+# The flow stops after placement. The placed netlist is proved equal to the
+# RTL, the sign-off command's early run judges the constraints on that layout,
+# and the floorplan and scan targets are checked.
 CI_BUILD = $(BUILD)/ci
 CI_DEF = $(FLOW_BUILD)/6_place.def
 CI_NETLIST = $(CI_BUILD)/prs_placed.v
@@ -63,9 +63,9 @@ ci_floorplan: $(CI_DEF) floorplan_check_bad_case
 	$(FLOORPLAN_CHECK) --def $(CI_DEF) --chains $(FLOW_BUILD)/prs_scan_chains.json \
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
-# Sign-off: rebuild every result from the sources, run the sign-off command,
-# then the project's own checks. A failure anywhere fails the target, but
-# every check still runs, so one run shows all that is open.
+# Sign-off and the project's own checks
+# A failure anywhere fails the target, but every check still runs, so one run
+# shows all that is open.
 SIGNOFF_OUT = $(BUILD)/signoff/prs
 SIGNOFF_ARGS ?=
 

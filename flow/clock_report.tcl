@@ -1,5 +1,4 @@
-# Clock insertion delay and skew at the registers and SRAMs, by clock and
-# corner, and the lead of each SRAM's clock over the flops that drive it
+# Clock arrival reports
 
 # Arrival of the rising clock edge at a pin, midway between early and late,
 # from the timer's report for one corner

@@ -1,5 +1,4 @@
-# Stage 7: clock trees from the north-west corner, SRAM clocks hung on the
-# register tree, setup and hold repair at SS and FF
+# Stage 7, clock trees
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -448,6 +447,7 @@ foreach buffer $cfg_delays {
 # buffered most links. The chains are cut again in the order of the leaves,
 # and by placement within a leaf, with the clk_cfg registers last.
 source [file join [file dirname [info script]] scan_chains.tcl]
+
 # Repair at placement put buffers and inverter pairs on long links. Those
 # that drive nothing but the link go with it.
 proc repeater_driver {net} {

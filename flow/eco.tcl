@@ -1,5 +1,4 @@
-# Stage 11: ECO on the routed block for the last setup and hold misses, on
-# sign-off's parasitics where they belong to this database
+# Stage 11, ECO on the routed block
 
 set corners {slow fast}
 set clock_tree_built 1

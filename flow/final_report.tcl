@@ -1,7 +1,6 @@
 # Checks and figures of a routed database, shared by the finish and ECO stages
 
-# Router markers and antennas; the markers are counted from the checker's
-# report
+# Router markers and antennas
 proc final_checks {stage} {
     set flow_dir $::flow_dir
     connect_supplies

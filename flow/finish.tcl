@@ -1,5 +1,4 @@
-# Stage 10: final connections and checks of the routed block, and its timing
-# on extracted parasitics at SS and FF
+# Stage 10, finish
 
 set corners {slow fast}
 set clock_tree_built 1

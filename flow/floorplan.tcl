@@ -1,4 +1,4 @@
-# Stage 1: outline, notch, macros, taps and pins
+# Stage 1, floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
 

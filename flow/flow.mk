@@ -1,4 +1,4 @@
-# Layout flow: floorplan to stream-out, one saved database a stage
+# Layout flow, one saved database a stage
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/prs.v

@@ -1,4 +1,4 @@
-# Stage 4: first global placement, timing-driven at the slow corner
+# Stage 4, global placement
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_scan_swap

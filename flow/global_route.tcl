@@ -1,5 +1,4 @@
-# Stage 8: global route on M2 to M7, clock trunks on M5 to M7, repair on
-# the routes' parasitics
+# Stage 8, global route
 
 set corners {slow fast}
 set clock_tree_built 1

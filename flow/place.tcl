@@ -1,4 +1,4 @@
-# Stage 6: legal placement, electrical repair and setup repair at SS
+# Stage 6, placement
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_scan_stitch

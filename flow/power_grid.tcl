@@ -1,4 +1,4 @@
-# Stage 2: power grid from the M1 rails to the M9 mesh under the bumps
+# Stage 2, power grid
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 1_floorplan
@@ -54,10 +54,11 @@ foreach quadrant {north south} {
         -offset $first -number_of_straps $count
 }
 
-# M8 and M9 mesh. M8 pairs run on the bump pitch's subdivision. M9 is a
-# uniform mesh of narrow straps, VDD and VSS alternating, so that every pad of
-# the checkerboard lands on about four straps of its own net; the deck caps M9
-# at 2 um wide, which rules out one wide strap a net under each pad.
+# M8 and M9 mesh
+# M8 pairs run on a subdivision of the bump pitch. M9 is a uniform mesh of
+# narrow straps, VDD and VSS alternating, so that every pad of the
+# checkerboard lands on about four straps of its own net. The deck caps M9 at
+# 2 um wide, which rules out one wide strap a net under each pad.
 set m8_offset [expr {fmod($bump_offset - $m8_width / 2.0 - $m8_spacing / 2.0 - $core_y, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 set m9_offset [expr {fmod($bump_offset - $core_x, $m9_pitch)}]
@@ -88,8 +89,9 @@ foreach master [dict keys $macro_masters] {
 
 pdngen
 
-# The bumps feed the grid from outside, so no terminals here. A part cut off
-# from the rest only warns in the checker: the error file catches it.
+# The bumps feed the grid from outside, so no terminals are required here. A
+# part cut off from the rest only warns in the checker, so the error file is
+# read instead.
 foreach net {VDD VSS} {
     set errors $flow_dir/2_power_grid_$net.rpt
     file delete $errors

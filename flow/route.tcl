@@ -1,5 +1,4 @@
-# Stage 9: detailed route and filler cells. The database and DEF are saved
-# before any extraction, which would drop the router's patches.
+# Stage 9, detailed route
 
 set corners {slow fast}
 set clock_tree_built 1
@@ -26,4 +25,6 @@ puts "route: $violations router violations after fill"
 set antennas [check_antennas -report_file $flow_dir/9_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
+# The database and DEF are saved before any extraction, which would drop the
+# router's patches.
 save_stage 9_route

@@ -1,4 +1,4 @@
-# Stage 5: scan chains stitched in placement order, scan_en as a buffer tree
+# Stage 5, scan stitching
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_global_place
@@ -71,8 +71,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     lassign [stitch_chain $block $chain $members $input_net] last_net last_inst cells wire
 
-    # The RTL ties scan_out low: drop that driver, and its tie cell once it
-    # drives nothing else, then buffer the last flop onto the port.
+    # The RTL ties scan_out low. That driver goes, with its tie cell once it
+    # drives nothing else, and the last flop is buffered onto the port.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     foreach iterm [$port_net getITerms] {

@@ -1,7 +1,7 @@
-# Stage 3: every flop outside the TAP becomes a scan flop
+# Stage 3, scan flops
 
 source [file join [file dirname [info script]] setup.tcl]
-# No constraints here: they would name the flops that are about to be replaced.
+# Constraints are not read, because they name flops that are about to be replaced.
 read_db $flow_dir/2_power_grid.odb
 
 set block [ord::get_db_block]

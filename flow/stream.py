@@ -43,8 +43,8 @@ for cell in list(layout.top_cells()):
     if cell.name != top:
         layout.delete_cell_rec(cell.cell_index())
 
-# Every placed cell must have its drawn layout, but the SRAMs, whose kit
-# ships none and which keep their LEF view. Vias are drawn by the reader.
+# Every placed cell must have a drawn layout except the SRAMs, which keep
+# their LEF view because the kit ships none. Vias are drawn by the reader.
 masters = set()
 for path in lef_files.split():
     with open(path) as lef:

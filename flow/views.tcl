@@ -1,7 +1,4 @@
-# Hand-off views of the final stage: netlist, constraints, abstract and
-# parasitics. The constraints are written twice, whole for integration and
-# without the driving cells for the timing models, because a driving cell on
-# the clock port would enter every arc of the model.
+# Hand-off views of the final stage
 
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,6 +7,10 @@ file mkdir $views
 load_stage $::env(VIEW_STAGE)
 
 write_verilog -remove_cells $filler_cells $views/prs.v
+
+# The constraints are written twice, whole for integration and without the
+# driving cells for the timing models, because a driving cell on the clock
+# port would enter every arc of the model.
 write_sdc $views/prs.sdc
 set whole [open $views/prs.sdc]
 set model [open $views/prs_model.sdc w]

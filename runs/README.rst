@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something; its record beside this file
+One line for each run that decided something. Its record beside this file
 gives the paths and the reasons. Times are in ps. Up to placement the figures
 are estimates at SS, from the clock tree on they cover SS and FF, and on a
 routed stage they come from extracted wires unless sign-off is named.

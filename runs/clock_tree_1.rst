@@ -69,8 +69,9 @@ lean on hold buffers for the rest of their 50 ps.
 
 On extracted wires the lead came out lower where the feed ran far. The three
 SRAMs of engine 0 and engine 1's low SRAM fell from 10 to 22 ps to between
--7.5 and +1.0 ps at SS (-13.5 to -4.9 ps at FF): their feeds and repeaters
-had been estimated as trunk wire on M5 but were routed on the lower layers.
+-7.5 and +1.0 ps at SS (-13.5 to -4.9 ps at FF), because their feeds and
+repeaters had been estimated as trunk wire on M5 but were routed on the
+lower layers.
 The feeds and repeaters now take the trunk's rule as well. In the next run
 the same four SRAMs read +0.5 to +8.4 ps at SS and -7.4 to +0.9 ps at FF on
 extracted wires, and the other ten kept 5.9 to 25.8 ps. Hold repair pads the

@@ -21,10 +21,11 @@ First try
 ---------
 
 Setup repair resized 16 cells. Hold repair found 16 ends under 8 ps but
-added 2,661 buffers: our tool's hold repair also pads ends that already meet
-the margin. That touched 5,869 nets, and the router needed 9 passes from
-144 markers to none. The tool's own option that pads only the missing ends
-now comes from the tool layer (``tools/pnr_hooks.tcl``) for the ECO alone.
+added 2,661 buffers, because our tool's hold repair also pads ends that
+already meet the margin. That touched 5,869 nets, and the router needed 9
+passes from 144 markers to none. The tool's own option that pads only the
+missing ends now comes from the tool layer (``tools/pnr_hooks.tcl``) for the
+ECO alone.
 
 Second try
 ----------

@@ -21,7 +21,7 @@ S = sqrt(56,491 / 0.75) = 274.45 um, rounded to two rows (0.54 um) as
     side_um 274.320
     utilization 0.5305
 
-The plan estimated 10,000 um2 of cells and S near 255 um. The netlist has
+The first estimate was 10,000 um2 of cells and S near 255 um. The netlist has
 about 40% more cell area than that, mostly in registers (23,260 flops outside
 the TAP against the planned 19,000), so the outline grew by 19 um a side.
 
@@ -103,7 +103,7 @@ the small bad layout in tests/cases on 17 items, as it must. Every placed cell
 lies within 25 um of a tap in its own row.
 
 ``make power_sources`` wrote 95 feed points under 10 VDD and 9 VSS bumps. Six
-bumps over the notch are left to the neighbor.
+bumps over the notch are left to the neighbouring bumps.
 
 Not checked yet: the sign-off command's early run (constraints and taps),
 hold, the clock tree, routing and IR drop. The macros have a typical view

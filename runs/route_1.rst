@@ -38,7 +38,7 @@ but not on 76, mostly AXI inputs. The clock tree stage now begins with
 Our own extraction. The finish stage reported a clk_core latency of 166 ps
 and a hold miss of 40 ps on the head inputs, where placement had estimated
 298 ps. Sign-off's SPEF gives 21.1 fF on the root net clknet_0_clk_core, and
-our timer had 2.3 fF on it, the pin loads alone: without ``-for_timing`` the
+our timer had 2.3 fF on it, the pin loads alone. Without ``-for_timing`` the
 router's extraction is written for a SPEF and not handed to the timer. Both
 the finish and the ECO stage now extract with ``-for_timing``. On the second
 pass, before the port buffers, the finish stage read +34.5 ps setup and

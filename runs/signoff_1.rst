@@ -66,7 +66,7 @@ The flow's own extraction had met it. The ECO stage now repairs slew and
 capacitance first and runs whenever sign-off's parasitics show such a
 violation.
 
-``record``: runs/signoff.csv did not exist yet; it is written by a whole run
+``record``: runs/signoff.csv did not exist yet. It is written by a whole run
 with ``--record``.
 
 After the fixes

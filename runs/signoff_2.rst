@@ -12,7 +12,7 @@ command about 105 minutes and the own checks 9. The command ended in::
 
 and every own check passed and failed its bad case. The run recorded its
 figures in runs/signoff.csv (written by the command). The sources were those
-of commit 64e5e16; the content stamps of the build files were committed while
+of commit 64e5e16. The content stamps of the build files were committed while
 the run went on and change no result.
 
 The layout is the one that the partial runs after signoff_1 had judged: the
@@ -90,7 +90,8 @@ IR drop (VDD)      0.57%         1.30%
 
 The IR figure rose because signoff_1 took the mean power over the whole
 virus run, programming included, and this run takes the bench's steady
-window; the grid between the two has 2 um M9 straps in place of 9 um ones.
+window. The grid between the two also changed to 2 um M9 straps in place of
+9 um ones.
 
 Surviving mutants
 -----------------

@@ -5,7 +5,7 @@ signoff_2 passed with +4.2 ps of hold at FF. Flat timing at the chip reads
 hold inside a block a few ps worse than the block's own analysis, so we
 raised the ECO stage's hold margin from 3 to 8 ps (commit 924d91f) and ran
 ``make eco views`` and then ``make signoff SIGNOFF_ARGS=--record`` on that
-layout. Nothing before the ECO stage changed; the finish stage ran again
+layout. Nothing before the ECO stage changed. The finish stage ran again
 because it shares its settings file with the ECO, and the ECO found the
 same slack before its repair as in signoff_2's build.
 
@@ -62,4 +62,4 @@ floorplan and scan targets         25 of 25
 
 Not run: further DRC draws with ``--seed``. One was started on the signoff_2
 layout and stopped after 67 of its 157 windows, to leave the cores to this
-run; its windows were not read.
+run, and its windows were not read.

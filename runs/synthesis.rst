@@ -11,8 +11,8 @@ with ideal clocks and estimated wires. No layout has been run on them yet.
 Results
 -------
 
-Both builds come from the same RTL snapshot. Area is Liberty area; the SRAM
-area is the macros' own Liberty figure.
+Both builds come from the same RTL snapshot. Area is Liberty area, and the
+SRAM area is the macros' own Liberty figure.
 
 =============================  ==============  ==============
 Figure                         ENGINES = 4     ENGINES = 3
@@ -30,7 +30,7 @@ run time (CPU)                 88 s            85 s
 =============================  ==============  ==============
 
 Each engine costs about 14,000 cells, so four engines come to 85,800 cells,
-far above the planned 50,000. The plan keeps four engines, because only four
+far above the planned 50,000. We keep four engines, because only four
 give 450 Mpps and the 14 macros, so this count corrects the planned cell
 figure rather than the function. Registers (23,300) are also above the
 planned 19,000. They split as the engine loops 9,160, the extract stages
@@ -84,21 +84,21 @@ leak price    loop margin  cells   SLVT share  estimate at 1111 ps
 ============  ===========  ======  ==========  ======================
 
 Without a margin even mostly LVT meets the estimate, with the loop at
-1,040 ps against 1,050 ps, but the plan expects placement to add wire on the
+1,040 ps against 1,050 ps, but placement is expected to add wire on the
 comparators' fan-out, and we would rather start layout with room. A margin
 of 100 ps costs 2% in cells, while 150 ps costs 12%, so we took 100 ps. At
 the tool's own price SLVT spreads to 6.4% of the cells for no better
-estimate; a price of 0.3 holds it at 1.5%, far under the 32% cap, and leaves
+estimate. A price of 0.3 holds it at 1.5%, far under the 32% cap, and leaves
 the layout's repair free to add SLVT where it finds a late path.
 
 Equivalence
 -----------
 
-The equivalence check (tools/) proved the four-engine netlist equal to the RTL in 100 s
-(``EQUIVALENT (exit 0)``, mode replace, all three clocks, ``scan_en`` held at
-0, both sides without ``scan_out``). The reference's findings name one x
-constant in ``prs``; the proof also holds under ``golden_x: free``, which is
-the job's default.
+The equivalence check proved the four-engine netlist equal to the RTL in
+100 s (``EQUIVALENT (exit 0)``, mode replace, all three clocks, ``scan_en``
+held at 0, both sides without ``scan_out``). The reference's findings name
+one x constant in ``prs``, and the proof also holds under ``golden_x: free``,
+which is the job's default.
 
 What is open
 ------------

@@ -16,10 +16,10 @@ FREQUENCY_MHZ = 900.0
 SIGNAL_ACTIVITY = 0.5
 STEADY_PINS = {"ce_in"}
 
-# The timer takes no internal power from a bus group: with OpenSTA 3.1 the
-# macro's power does not move with the activity of addr_in or wd_in. So the
-# scale counts the clock and the one-bit pins only, and the bus tables are
-# scaled with the rest but add nothing.
+# The timer takes no internal power from a bus group (with OpenSTA 3.1 the
+# macro's power does not move with addr_in or wd_in). The scale therefore
+# counts the clock and the one-bit pins only, and the bus tables are scaled
+# with the rest but add nothing.
 BUS_POWER_READ = False
 
 

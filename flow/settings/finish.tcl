@@ -2,7 +2,7 @@
 
 set extraction_rules rcx_patterns.rules
 
-# ECO: repair on sign-off's parasitics where they are found, else on our own
+# ECO margins
 # The ECO aims setup 50 ps into the clear, since our extraction reads some
 # 7 ps under sign-off's and the loop kept +52.8 ps in signoff_3.
 set eco_setup_margin 50

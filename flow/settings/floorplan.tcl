@@ -6,8 +6,8 @@
 # boundary. Once the outline is frozen, side_override holds it.
 set target_utilization 0.53
 set side_grid 0.54
-# Frozen with the RTL: 274.32 um from 14,028 um2 of cells and 15,912 um2 of
-# macros at 53% over the L.
+# Frozen with the RTL at 274.32 um, from 14,028 um2 of cells and 15,912 um2
+# of macros at 53% over the L (place_1).
 set side_override 274.32
 set core_margin 1.08
 set tap_distance 25

@@ -30,7 +30,7 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* ICGx*DC_ASAP7*}
 
-# Layers: signals stay on M7 and below, M8 and M9 carry the grid alone
+# Signals stay on M7 and below, and M8 and M9 carry the grid alone
 set signal_layers M2-M7
 set clock_layers M5-M7
 set pin_layer_horizontal M4
