@@ -312,7 +312,11 @@ Test
 
 Every flop except the TAP's is a scan flop. The flops are swapped for scan flops
 after the floorplan and stitched into eight chains of balanced length by
-location after the first global placement. A chain that changes clock domain
+location after the first global placement. Once the clock tree stands, the
+chains are cut again in the order of the clock leaves, and by location within
+a leaf. Neighbours on a chain then share a leaf, so the skew between them stays
+below the delay of the link, and shift needs few hold buffers. The clk_cfg
+flops come last, behind one lockup latch. A chain that changes clock domain
 gets a lockup latch, and no chain ends on a synchronizer's first stage. The TAP
 is the test controller and is left off the chains. In shift mode the chip must
 bypass its clock divider so that clk_cfg equals clk_core.
