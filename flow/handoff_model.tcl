@@ -9,7 +9,8 @@ setup_analysis
 read_spef $::env(HANDOFF_SPEF)
 
 # A driver that the SPEF misses would be timed without its wire. Drivers of
-# nets without a load have no wire to extract and are only counted.
+# nets without a load, and unused outputs such as an adder's carry, have no
+# wire to extract and are only counted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -28,7 +29,7 @@ foreach line [split $annotation \n] {
     } else {
         set net [[$block findBTerm $driver] getNet]
     }
-    if {[$net getITermCount] + [$net getBTermCount] > 1} {
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
         lappend missing $driver
     } else {
         incr unloaded
