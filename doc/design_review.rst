@@ -180,8 +180,9 @@ Results
 -------
 
 Every bench run named above passed on the RTL and on both netlists in
-signoff_2 and signoff_3, the two whole sign-off runs that passed. The
-figures below are from signoff_3 unless another run is named.
+signoff_2, signoff_3 and the release run release_1_0, the whole sign-off
+runs that passed. The figures below are from release_1_0 unless another run
+is named.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +195,7 @@ figures below are from signoff_3 unless another run is named.
    * - R11, R14, S4
      - Setup and hold were met in func, shift and mbist at SS, TT and FF, the
        paths between clk_core and clk_cfg included with their 20 ps. The worst
-       setup slack was +52.8 ps at SS (the loop), the worst hold +6.5 ps at FF.
+       setup slack was +56.0 ps at SS (the loop), the worst hold +6.6 ps at FF.
    * - R12
      - Static IR drop of 1.62% on VDD and 1.23% on VSS at 1.25 times the
        steady virus power, against 3%.

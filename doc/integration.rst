@@ -10,8 +10,8 @@ controls and the TAP. Port formats and registers are in the interface
 document, and the reasons behind the floorplan and the clocking in the
 specification.
 
-The measured figures in these notes come from the whole sign-off run
-signoff_3 in the runs table.
+The measured figures in these notes come from the release run release_1_0
+in the runs table.
 
 Outline and pins
 ----------------
@@ -25,7 +25,7 @@ Pins are grouped by interface on a fixed range of one edge and spread evenly
 over it in bus order. Pins on the north and south edges are on M5, those on
 the west and east edges on M4. Each port has a BUFx4 next to its pin.
 
-.. list-table:: Pins of the signoff_3 layout
+.. list-table:: Pins of the release_1_0 layout
    :header-rows: 1
 
    * - ports
@@ -81,11 +81,10 @@ just above the notch lie on its top edge. Shapes that the chip puts in the
 notch must keep the usual spacing from those rails. The bumps over the notch
 feed the neighbour, and the block takes no supply from them.
 
-Note that the abstract written from the signoff_3 layout gives the full square
-as its size and obstructs the whole square on every layer, the notch
-included. A chip tool that reads it sees the notch as blocked, so the
-neighbour has to be placed against the GDS, or the notch cut out of the
-abstract's obstructions.
+The abstract LEF gives the bounding box as its size, since the kit's
+technology file defines no overlap layer for a rectilinear outline. Its
+obstructions cover the L alone, up to 137.025 um over the notch, so a chip
+tool sees the notch as free on every layer.
 
 Clocks
 ------
@@ -96,25 +95,25 @@ Clocks
    * - clock
      - func and mbist
      - shift
-     - insertion at SS, TT, FF (signoff_3)
+     - insertion at SS, TT, FF (release_1_0)
    * - clk_core
      - 900 MHz (1.111 ns) from the chip's core clock tree
      - tester clock, up to 100 MHz
-     - 371, 278, 227 ps
+     - 301, 227, 187 ps
    * - clk_cfg
      - clk_core divided by 2 outside the block, rising edges aligned
      - equal to clk_core, the chip's divider bypassed
-     - 371, 273, 217 ps
+     - 298, 223, 179 ps
    * - tck
      - up to 50 MHz, asynchronous to both
      - as in func
-     - 104, 74, 57 ps
+     - 98, 70, 54 ps
 
 The insertion figures are the mean clock arrival at the block's port
 registers as the sign-off clock check reported them, and the timing models
-carry them. Inside the block clk_cfg is balanced to clk_core within 10 ps at
-all three corners. The spread at the clk_core port registers was 25.9 ps at
-SS in signoff_3.
+carry them. Inside the block clk_cfg is balanced to clk_core within 8 ps at
+all three corners. The spread at the clk_core port registers was 18.7 ps at
+SS in release_1_0.
 
 The constraints define clk_cfg as clk_core divided by 2, and paths between
 the two domains are timed flop to flop without synchronizers. The arrival at
@@ -124,9 +123,9 @@ and hold uncertainty between the two clocks.
 
 In shift the chip must bypass its divider, so that clk_cfg is the tester
 clock itself. With a divided clk_cfg, the clk_cfg flops behind the lockup
-latches of chains 0 to 2 would take every other bit only.
+latch of chain 7 would take every other bit only.
 
-Hold inside the block kept at least 6.5 ps at FF in signoff_3, for the few
+Hold inside the block kept at least 6.6 ps at FF in release_1_0, for the few
 ps that flat timing at the chip reads worse than the block alone. The chip's
 tree should meet the block's clock pins so that the ports between the block
 and its neighbours keep their budgets (section Port timing).
@@ -213,7 +212,7 @@ Budgets count from the mean clock arrival at the block's registers. The
 minimum delay outside is 0 ps on all ports. Inputs are assumed driven by a
 BUFx2, and outputs see 10 fF at the block's edge.
 
-.. list-table:: Worst slack in signoff_3 (ps)
+.. list-table:: Worst slack in release_1_0 (ps)
    :header-rows: 1
 
    * - check
@@ -221,21 +220,21 @@ BUFx2, and outputs see 10 fF at the block's edge.
      - TT
      - FF
    * - setup, func and mbist
-     - +52.8
-     - +132.7
-     - +153.6
+     - +56.0
+     - +141.9
+     - +161.6
    * - setup, shift
-     - +689.6
-     - +837.1
-     - +917.1
+     - +679.7
+     - +831.6
+     - +914.4
    * - hold, all modes
-     - +27.3
-     - +16.3
-     - +6.5
+     - +28.1
+     - +16.8
+     - +6.6
 
 The worst setup path at SS is the transition loop inside engine 3. At TT and
-FF it is the feed-through from rst_core_n to out_valid, which had +95.5 ps
-at SS in signoff_3.
+FF it is the feed-through from rst_core_n to out_valid, which had +105.7 ps
+at SS in release_1_0.
 
 Power
 -----
@@ -302,15 +301,15 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop in signoff_3
+.. list-table:: Static IR drop in release_1_0
    :header-rows: 1
 
    * - power
      - VDD
      - VSS
      - limit
-   * - virus power, 53.3 mW
-     - 1.30% (8.16 mV)
+   * - virus power, 53.1 mW
+     - 1.29% (8.15 mV)
      - 0.98% (6.2 mV)
      - 2.4%
    * - 1.25 times the virus power
@@ -318,13 +317,13 @@ budget.
      - 1.23%
      - 3%
 
-The first row is the sign-off IR check, the second the IR maps. The worst VDD
-drop sits at engine 0's extract program, next to the notch's top edge,
-where the nearest bumps feed the neighbour. The virus power is the mean over
-the bench's steady window, and 26.7 mW of it is the macros' power from views
-scaled to the specification's 3.5 and 0.8 mW. The standard cells drew
-26.7 mW under the virus and 21.2 mW under the sustained workload in
-signoff_3.
+The first row is the sign-off IR check for VDD, and VSS scaled from the IR
+maps, which give the second row. The worst VDD drop sits at engine 0's
+extract program, next to the notch's top edge, where the nearest bumps feed
+the neighbour. The virus power is the mean over the bench's steady window,
+and 26.7 mW of it is the macros' power from views scaled to the
+specification's 3.5 and 0.8 mW. The standard cells drew 26.4 mW under the
+virus and 21.0 mW under the sustained workload in release_1_0.
 
 Modes
 -----
@@ -358,12 +357,12 @@ the constraints and were not timed apart from func.
 Scan
 ----
 
-All flops except the TAP's are scan flops. The flops were stitched by
-location after the first global placement into eight chains of balanced
-length, from scan_in[i] to scan_out[i]. A chain that passes from clk_core
-flops to clk_cfg flops holds a lockup latch at that point.
+All flops except the TAP's are scan flops, on eight chains of balanced
+length from scan_in[i] to scan_out[i]. The chains follow the clock leaves,
+so that neighbours share a leaf, and the clk_cfg flops come last in chain 7,
+behind one lockup latch.
 
-.. list-table:: Scan chains of signoff_3
+.. list-table:: Scan chains of release_1_0
    :header-rows: 1
 
    * - chains
@@ -371,24 +370,24 @@ flops to clk_cfg flops holds a lockup latch at that point.
      - clocks
      - lockup latches
      - data at scan_out
-   * - 0 to 2
-     - 2,908
-     - clk_core, clk_cfg
-     - one each (scan_lockup_0 to scan_lockup_2)
-     - as shifted in
-   * - 3
+   * - 0 to 3
      - 2,908
      - clk_core
      - none
      - as shifted in
-   * - 4 to 7
+   * - 4 to 6
      - 2,907
      - clk_core
      - none
      - inverted
+   * - 7
+     - 2,907
+     - clk_core, then clk_cfg
+     - one (scan_lockup_7)
+     - inverted
 
 That is 23,260 scan flops. The scan shift check on the final netlist of
-signoff_3 passed 256 bits through each chain with these lengths and
+release_1_0 passed 256 bits through each chain with these lengths and
 inversions. The chain list in the hand-off gives the order of the flops in
 each chain. scan_en and test_mode must be 0 in operation and during memory
 BIST, and test_mode holds the clock gates open.
@@ -466,7 +465,7 @@ trst_n does not stop a run. rst_core_n stops it and clears done and the fail
 bits.
 
 A run takes 1,287 clk_core cycles from the drained block to in_ready rising,
-about 1.43 us at 900 MHz, as the bench run mbist measured it in signoff_3 on
+about 1.43 us at 900 MHz, as the bench run mbist measured it in release_1_0 on
 the RTL and on both netlists. The figure follows from the sequencer. March
 C- has six elements with one, two, two, two, two and one operation per word,
 so ten operations on each of 64 words take 640 cycles per background and
@@ -479,37 +478,48 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into build/handoff/, with a manifest
-that lists the files.
+(manifest.txt) that gives each file's size and sha256 and the commit it was
+built from. It refuses to start while a flow stage is out of date with its
+sources or the last sign-off run did not pass.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - GDS
-     - the routed layout with the cells merged
-   * - abstract LEF
-     - outline, signal pins, VDD and VSS on the grid, obstructions
-   * - Liberty
-     - timing models, func at SS, TT and FF, shift at SS and FF
-   * - netlist
+   * - prs.gds
+     - the routed layout with the cells and fill merged
+   * - prs.lef
+     - abstract: outline, signal pins, VDD and VSS on the grid, obstructions
+       over the L
+   * - prs.v
      - final netlist without the cells that have no signal pin (fill, taps)
-   * - SPEF
+   * - lib/prs_func_SS.lib, _TT, _FF
+     - timing models of func (and mbist) at each corner
+   * - lib/prs_shift_SS.lib, _FF
+     - timing models of shift
+   * - spef/prs_SS.spef, _TT, _FF
      - sign-off's parasitics, one file per corner
-   * - SDC
-     - constraints of func, shift and mbist, written flat in ps and fF
-   * - power-virus activity
+   * - sdc/prs_func.sdc, _shift, _mbist
+     - constraints of each mode, written flat in ps and fF
+   * - power/prs_virus_activity.tcl, prs_virus_window.txt
      - switching of the virus run on the final netlist over the bench's
-       steady window (6,545.5 to 8,320.8 ns in signoff_3)
-   * - IR maps
-     - static drop of VDD and VSS at 1.25 times the virus power
-   * - timing summary
-     - sign-off timing results by mode and corner
-   * - scan chain list
-     - the flops of each chain in order
+       steady window, and that window
+   * - ir/VDD_ir_map.png, VSS_ir_map.png, VDD_ir_drop.csv, VSS_ir_drop.csv
+     - static drop at 1.25 times the virus power, as pictures and as the
+       worst drop of each 2 um square
+   * - timing_summary.txt
+     - setup and hold WNS and TNS of every mode and corner, with the ten
+       worst paths of each
+   * - scan_chains.txt
+     - chain, length, lockup latches, scan_in and scan_out port
 
 The mbist constraints are the func constraints whole, so the func models
-serve mbist too. The models were written from constraints without the
+serve mbist too. In shift, test_mode holds every clock gate open. OpenSTA
+with the kit's own Liberty passes no clock edge through an integrated clock
+gate whose enable is held at 1, and then leaves about 35,000 endpoints
+unclocked. The chip must time shift with a clock gate model that passes the
+edge, as sign-off does. The models were written from constraints without the
 driving cells, because a driving cell on a clock port would enter every arc
 of the model, and the chip's own drivers then set the input transitions.
 

@@ -11,7 +11,7 @@ flat block in ASAP7 at 900 MHz, with about 86,000 cells and 14 SRAM macros.
 The plan gave about 50,000 cells. Four engines are needed for the 14 macros
 and for 450 Mpps, and trial synthesis counted 85,766 cells with four engines
 (71,698 with three), so the planned figure was corrected rather than the
-engine count. The netlist of signoff_3 has 85,736 synthesized cells.
+engine count. The netlist of release 1.0 has 85,736 synthesized cells.
 
 The rules follow the single-table TCAM parser of "ParserHawk:
 program-synthesis-based parser compilation" (sections 2.1, 3.1 and 4,
@@ -243,8 +243,8 @@ its SLVT cells are counted against the cap of 32% of all cells. In practice
 synthesis uses little of it. With a leakage price on SLVT it builds the loop
 to 950 ps, 100 ps inside the budget to leave room for layout wire, and trial
 synthesis put 1.5% of the cells in SLVT. Layout repair raised the share to
-13.1% in signoff_3, where the loop was still the worst setup path at SS, with
-+52.8 ps.
+13.5% in release_1_0, where the loop was still the worst setup path at SS, with
++56.0 ps.
 
 Three choices keep the loop short.
 The comparators sit among the engine's head registers, not at the rule store.
@@ -362,8 +362,8 @@ of the L's area, which is 0.75 S^2. The plan's 10,000 um2 of cells gave S near
      - 274.32^2 = 75,251 um2
 
 Utilization over the L is then 53.05% for the netlist and about 58% once
-placement has added buffers and scan flops. In signoff_3 it was 53.01%
-synthesized, 57.5% placed and 59.5% routed. The first 24.3 um along the south
+placement has added buffers and scan flops. In release_1_0 it was 53.01%
+synthesized, 57.4% placed and 58.7% routed. The first 24.3 um along the south
 edge of the west leg stay free of macros for the AXI logic.
 
 .. list-table::
@@ -473,11 +473,11 @@ Sizes
    * - item
      - plan
      - trial synthesis
-     - signoff_3
+     - release_1_0
    * - cells
      - about 50,000 (50,000 to 60,000 with four engines)
      - 85,766 with four engines, 71,698 with three
-     - 85,736 synthesized, 105,786 placed with taps, buffers and repairs
+     - 85,736 synthesized, 99,660 placed with taps, buffers and repairs
    * - flops
      - about 19,000 (head registers 8,200, containers and hold 4,300, rule
        store 2,000, reorder slots 2,400, the rest 2,100)

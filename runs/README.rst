@@ -33,4 +33,17 @@ signoff_2          whole sign-off,   +52.8       0      +4.2        2,919 / 0   
 signoff_3          11 ECO with 8 ps  +52.8       0      +6.5        2,919 / 0   0      33,568
                    of hold, whole    sign-off           sign-off
                    sign-off; PASS
+hold_1             11 ECO, chains    +52.6       0      +8.1        3,414 / 0   0      33,118
+                   cut after the
+                   tree
+mutants_1          bench,            not timed   none   not timed   none        none   none
+                   coverage and
+                   mutants only
+drc_seeds_1        DRC, seeds 5      not timed   none   not timed   not read    0      not recorded
+                   and 6, on the
+                   final layout
+release_1_0        whole release     +56.0       0      +6.6        3,414 / 0   0      33,118
+                   run from an       sign-off           sign-off
+                   empty build;
+                   PASS
 =================  ================  ==========  =====  ==========  ==========  =====  =================
