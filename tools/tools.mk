@@ -58,8 +58,17 @@ endef
 $(BUILD)/synth/prs.v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 	$(call synthesize,$(BUILD)/synth)
 
-.PHONY: synth synth-trial
+# The ECO's netlist: the patched copy of the RTL, with the same settings
+ECO_SYNTH_DIR = $(BUILD)/eco/synth
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_SYNTH_DIR)/prs.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/prs.v: $(ECO_DESIGN_JSON) $(call stamp,eco_synth,$(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
+	$(call synthesize,$(ECO_SYNTH_DIR))
+
+.PHONY: synth synth-trial eco_synth
 synth: $(BUILD)/synth/prs.v
+eco_synth: $(ECO_SYNTH_DIR)/prs.v
 
 synth-trial:
 	$(MAKE) --no-print-directory synth-engines ENGINES=4 TRIAL_DIR=$(BUILD)/synth/engines4
