@@ -22,11 +22,33 @@ $(STAMP_DIR)/%.sha256: FORCE
 .PHONY: FORCE
 FORCE:
 
+# Release 1.1 ECO sources: the 1.0 sources with the patches in eco/ applied to
+# a copy, whose design file names the patched files
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON = $(ECO_SRC)/design.json
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/checks.mk
 include flow/handoff.mk
+
+ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv tb/*.f model/*.py) design.json
+
+$(ECO_DESIGN_JSON): $(call stamp,eco_sources,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) > $@.part
+	mv $@.part $@
+
+.PHONY: eco_sources
+eco_sources: $(ECO_DESIGN_JSON)
 
 # Continuous integration (the README's test command)
 # The flow stops after placement. The placed netlist is proved equal to the

@@ -319,6 +319,10 @@ writes. Every register resets to zero on rst_core_n, counters included.
      - PARSE_ERRORS
      - RO
      - Header vectors taken with out_error other than ACCEPT.
+   * - 0x0024
+     - NO_MATCHES
+     - RO
+     - Header vectors taken with out_error NO_MATCH (2). From release 1.1.
    * - 0x0100 + 0x40 b + 4 p
      - START[b][p]
      - RW
@@ -343,7 +347,9 @@ writes. Every register resets to zero on rst_core_n, counters included.
 
 Counters count up by one per event and wrap at 2^32. An event is counted
 one cycle after its handshake, so a read in the same cycle returns the value
-before it. STATUS.IDLE reads 0 in the first cycle after rst_core_n is
+before it. NO_MATCHES, which software reads to tell a rule table that lacks a row for
+some traffic from short or malformed packets, stands from release 1.1 on. In
+release 1.0 the address 0x0024 is unmapped and answers SLVERR. STATUS.IDLE reads 0 in the first cycle after rst_core_n is
 released.
 
 Rule rows are written through one staging register. A write to RULE[r].KEY or
