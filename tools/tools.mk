@@ -29,12 +29,13 @@ SS_LIBS = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
 # cells in SLVT and 0.3 put 1.5%, for the same estimated slack.
 # runs/synthesis.rst has the sweep behind both.
 SYNTH_SDC ?= constraints/prs_func.sdc
+SYNTH_RTL_FILES = $(RTL_FILES)
 SYNTH_EFFORT ?= high
 SLVT_LEAK_PRICE ?= 0.3
 LOOP_MARGIN ?= 100
 SYNTH_SETTINGS = SYNTH_TOP=prs \
 	SYNTH_LIBS="$(SS_LIBS)" \
-	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_FILES="$(SYNTH_RTL_FILES)" \
 	SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 	SYNTH_ENGINES=$(ENGINES) \
 	SYNTH_SDC=$(SYNTH_SDC) \
@@ -58,12 +59,14 @@ endef
 $(BUILD)/synth/prs.v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 	$(call synthesize,$(BUILD)/synth)
 
-# The ECO's netlist: the patched copy of the RTL, with the same settings
+# The ECO's netlist: the patched copy of the RTL, with the same settings. It
+# follows the 1.0 sources and the RTL patches, not the bench's.
 ECO_SYNTH_DIR = $(BUILD)/eco/synth
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-$(ECO_SYNTH_DIR)/prs.v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/prs.v: $(ECO_DESIGN_JSON) $(call stamp,eco_synth,$(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
+$(ECO_SYNTH_DIR)/prs.v: SYNTH_RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/prs.v: $(call stamp,eco_synth,$(RTL_FILES) $(wildcard eco/rtl*.patch) $(wildcard constraints/*.sdc) \
+		tools/synth.tcl,$(SYNTH_SETTINGS)) | $(ECO_DESIGN_JSON)
 	$(call synthesize,$(ECO_SYNTH_DIR))
 
 .PHONY: synth synth-trial eco_synth
@@ -87,6 +90,7 @@ synth-engines:
 # serves, for RTL whose reference findings name x, undriven nets or full_case
 # and which fails only there.
 EQ_NETLIST ?= $(BUILD)/synth/prs.v
+EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_STAGES ?= $(BUILD)/synth/stages
 EQ_WALL ?= 3600
 EQ_GOLDEN_X ?= free
@@ -102,10 +106,17 @@ equivalence: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
 	@$(SYNTH) ref --top prs -G ENGINES=$(ENGINES) $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --lib ,$(SS_LIBS)) \
-		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	@if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
 	@sed -e 's|@LIBS@|$(EQ_LIB_LIST)|' -e 's|@GOLDEN_X@|$(EQ_GOLDEN_X)|' -e 's|@WALL@|$(EQ_WALL)|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQ) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
+
+# The ECO's layout against the patched RTL. The netlist is named as made
+# (-o), so that this call remakes nothing of the flow.
+.PHONY: eco_equivalence
+eco_equivalence: $(ECO_NETLIST) $(ECO_DESIGN_JSON)
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) equivalence EQ_NETLIST=$(ECO_NETLIST) \
+		EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_DIR=$(abspath $(realpath $(BUILD)))/eco/eq
