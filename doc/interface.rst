@@ -347,10 +347,15 @@ writes. Every register resets to zero on rst_core_n, counters included.
 
 Counters count up by one per event and wrap at 2^32. An event is counted
 one cycle after its handshake, so a read in the same cycle returns the value
-before it. NO_MATCHES, which software reads to tell a rule table that lacks a row for
-some traffic from short or malformed packets, stands from release 1.1 on. In
-release 1.0 the address 0x0024 is unmapped and answers SLVERR. STATUS.IDLE reads 0 in the first cycle after rst_core_n is
+before it. A read takes the counters' values three clk_core cycles after its
+read address is accepted: a vector taken in that cycle or later is counted in
+the next read. STATUS.IDLE reads 0 in the first cycle after rst_core_n is
 released.
+
+NO_MATCHES stands from release 1.1 on. Software reads it beside PARSE_ERRORS
+to tell a rule table that lacks a row for some traffic from short or
+malformed packets. In release 1.0 the address 0x0024 is unmapped and answers
+SLVERR.
 
 Rule rows are written through one staging register. A write to RULE[r].KEY or
 RULE[r].STATE only loads that half of the staging register (the row number of
