@@ -3,6 +3,7 @@
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_ECO_HOOKS = tools/pnr_eco_hooks.tcl
 SIM = poppy sim
 EQ = eqcheck
 
