@@ -35,17 +35,17 @@ include scripts/checks.mk
 include tools/checks.mk
 include flow/handoff.mk
 
-ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv tb/*.f model/*.py) design.json
+ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f model/*.py) design.json
 
 $(ECO_DESIGN_JSON): $(call stamp,eco_sources,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	rm -rf $(ECO_SRC) $(ECO_SRC).part
+	mkdir -p $(ECO_SRC).part
+	cp --parents $(ECO_COPIED) $(ECO_SRC).part/
 	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+		patch -d $(ECO_SRC).part -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) > $@.part
-	mv $@.part $@
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC).part/design.json
+	mv $(ECO_SRC).part $(ECO_SRC)
 
 .PHONY: eco_sources
 eco_sources: $(ECO_DESIGN_JSON)
@@ -58,14 +58,19 @@ CI_BUILD = $(BUILD)/ci
 CI_DEF = $(FLOW_BUILD)/6_place.def
 CI_NETLIST = $(CI_BUILD)/prs_placed.v
 
-.PHONY: ci ci_model ci_function ci_flow ci_equivalence ci_early ci_floorplan
-ci: ci_model ci_function ci_flow ci_equivalence ci_early ci_floorplan
+.PHONY: ci ci_model ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_floorplan
+ci: ci_model ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_floorplan
 
-ci_model:
+ci_model: eco_sources
 	python3 -m unittest model/test_model.py
+	cd $(ECO_SRC) && python3 -m unittest model/test_model.py
 
 ci_function:
 	signoff run signoff/prs.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+
+# The ECO's patched copy: the design and its bench, with the 1.0 limits
+ci_eco_function: eco_sources
+	signoff run signoff/prs_eco.toml --only lock,design,bench --out $(CI_BUILD)/eco_function
 
 ci_flow: place
 
@@ -86,26 +91,47 @@ ci_floorplan: $(CI_DEF) floorplan_check_bad_case
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
 # Sign-off and the project's own checks
-# A failure anywhere fails the target, but every check still runs, so one run
-# shows all that is open.
-SIGNOFF_OUT = $(BUILD)/signoff/prs
+# make signoff signs off release 1.1, the ECO on the 1.0 database, with its own
+# configuration. make signoff_1_0 signs off the 1.0 database with the 1.0
+# configuration. A failure anywhere fails the target, but every check still
+# runs, so one run shows all that is open.
+SIGNOFF_CONFIG ?= signoff/prs_eco.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/prs_eco
 SIGNOFF_ARGS ?=
+RELEASE_1_0 = FINAL_STAGE=11_eco SIGNOFF_CONFIG=signoff/prs.toml SIGNOFF_OUT=$(BUILD)/signoff/prs \
+	CHECKS_BUILD=$(BUILD)/checks SCAN_CHAINS=$(FLOW_BUILD)/prs_scan_chains_cts.json BENCH_JSON=design.json \
+	VIEWS_DIR=$(FLOW_BUILD)/views_1_0
 
-.PHONY: signoff own_checks
-signoff: final_files views macro_views
+.PHONY: signoff signoff_1_0 own_checks
+signoff: eco_sources final_files views macro_views
 	status=0; \
-	signoff run signoff/prs.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	exit $$status
+
+signoff_1_0:
+	$(MAKE) --no-print-directory signoff $(RELEASE_1_0)
 
 own_checks: final_files
 	$(MAKE) --no-print-directory scan_sim scan_sim_bad_case
 	$(MAKE) --no-print-directory reset_sim_netlist RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset_sim_bad_case
-	$(MAKE) --no-print-directory slvt_share SLVT_DESIGN=$(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory slvt_share
 	$(MAKE) --no-print-directory slvt_share_bad_case
-	$(MAKE) --no-print-directory power_ratio POWER_SPEF=$(FLOW_BUILD)/final.spef
+	$(MAKE) --no-print-directory power_ratio
 	$(MAKE) --no-print-directory ir_map IR_DIR=$(SIGNOFF_OUT)/ir
 	$(MAKE) --no-print-directory ir_map_bad_case
+	$(MAKE) --no-print-directory ir_mbist
 	$(MAKE) --no-print-directory floorplan_check floorplan_check_final floorplan_check_bad_case
 	$(MAKE) --no-print-directory hold_buffers
+
+# IR drop of the memory BIST run, which accesses every macro in every cycle
+# where the virus leaves some port cycles free: sign-off's power and IR
+# checks on the window of that run, and the IR map at 1.25 times its power
+MBIST_IR_OUT = $(SIGNOFF_OUT)_mbist
+
+.PHONY: ir_mbist
+ir_mbist: final_files macro_views
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=mbist -D power_from=bist_window_start_ns \
+		-D power_to=bist_window_end_ns --out $(MBIST_IR_OUT)
+	$(MAKE) --no-print-directory ir_map IR_DIR=$(MBIST_IR_OUT)/ir IR_MAP_DIR=$(CHECKS_BUILD)/ir_map_mbist

@@ -324,8 +324,8 @@ index b7c18fd..bad8580 100644
      cfg_read_check(16'h0008, 32'h1, 32'h1F, 1'b0);
    endtask
  
-+  // The interface does not say in which cycle after its address handshake
-+  // the core reads a counter. A NO_MATCH vector is therefore taken at each
++  // A read takes the counters some clk_core cycles after its address
++  // handshake (three, by the interface). A NO_MATCH vector is taken at each
 +  // offset from the handshake in turn, once under a read of PARSE_ERRORS
 +  // and once under a read of NO_MATCHES. Both count the vector, so both
 +  // must leave it out at the same offsets, and the offsets must reach the

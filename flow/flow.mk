@@ -7,7 +7,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
-	FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) ECO_PARASITICS=$(ECO_PARASITICS) PNR_HOOKS=$(PNR_HOOKS)
+	FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) ECO_PARASITICS=$(ECO_PARASITICS) PNR_HOOKS=$(PNR_HOOKS) \
+	PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) ECO_PATCH=$(ECO_PATCH) SCAN_CHAINS_IN=$(FLOW_BUILD)/prs_scan_chains_cts.json SCAN_CHAINS_OUT=$(ECO_SCAN_CHAINS)
 FLOW_COMMON = flow/setup.tcl flow/settings/kit.tcl $(PNR_HOOKS)
 FLOW_TEXT = threads=$(THREADS) sdc=$(FLOW_SDC) platform=$(PLATFORM_DIR)
 
@@ -59,6 +60,53 @@ ECO_PARASITICS ?= $(BUILD)/signoff/prs/parasitics
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(call stamp,11_eco,flow/eco.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,11_eco,eco)
 
+# Release 1.1: the NO_MATCHES counter as a functional ECO on the 1.0 database.
+# The patch holds the logic of the resynthesized netlist that the routed
+# netlist lacks; the stage adds it, sweeps what it leaves dead, places and
+# routes only what changed, and splices the new flops into the chains.
+ECO_STAGE = 12_eco_counter
+ECO_ROUTED_NETLIST = $(ECO_BUILD)/patch/routed_1_0.v
+ECO_PATCH = $(ECO_BUILD)/patch/patch.tcl
+ECO_SCAN_CHAINS = $(FLOW_BUILD)/prs_scan_chains_eco.json
+ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_64x28.lef)
+ECO_LIBERTY = $(addprefix $(NLDM)/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
+
+$(ECO_ROUTED_NETLIST): $(FLOW_BUILD)/11_eco.odb $(call stamp,eco_routed_netlist,scripts/def_netlist.tcl)
+	mkdir -p $(@D)
+	NETLIST_DEF=$(abspath $(FLOW_BUILD)/11_eco.def) NETLIST_OUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
+
+$(ECO_PATCH): $(ECO_ROUTED_NETLIST) $(ECO_SYNTH_DIR)/prs.v $(call stamp,eco_patch,scripts/eco_patch.py)
+	@echo "eco: patch from $(ECO_SYNTH_DIR)/prs.v"
+	@$(PYTHON) scripts/eco_patch.py --routed $(ECO_ROUTED_NETLIST) --new $(ECO_SYNTH_DIR)/prs.v \
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --output $@.part --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 \
+		|| { tail -n 20 $(@D)/patch.log; exit 1; }
+	@head -n 6 $(@D)/patch.rpt
+	@mv $@.part $@
+
+$(FLOW_BUILD)/$(ECO_STAGE).odb: $(FLOW_BUILD)/11_eco.odb $(ECO_PATCH) $(call stamp,$(ECO_STAGE),flow/eco_counter.tcl \
+		flow/final_report.tcl flow/scan_chains.tcl flow/settings/finish.tcl flow/settings/eco.tcl $(PNR_ECO_HOOKS) \
+		$(FLOW_COMMON),$(FLOW_TEXT))
+	$(call flow_stage,$(ECO_STAGE),eco_counter)
+
+$(ECO_SCAN_CHAINS): $(FLOW_BUILD)/$(ECO_STAGE).odb ;
+
+# Netlist of the ECO's layout, for the equivalence check
+ECO_NETLIST = $(ECO_BUILD)/netlist/prs.v
+
+$(ECO_NETLIST): $(FLOW_BUILD)/$(ECO_STAGE).odb $(call stamp,eco_netlist,scripts/def_netlist.tcl)
+	mkdir -p $(@D)
+	NETLIST_DEF=$(abspath $(FLOW_BUILD)/$(ECO_STAGE).def) NETLIST_OUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
+
+.PHONY: eco_counter
+eco_counter: $(FLOW_BUILD)/$(ECO_STAGE).odb $(FLOW_BUILD)/$(ECO_STAGE).gds
+
 # GDS of a routed stage: its DEF merged with the cells' layouts
 KLAYOUT ?= klayout
 STREAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -74,8 +122,9 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(call stamp,stream,flow/stream.py $(ST
 		> $(FLOW_BUILD)/logs/$*_stream.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/$*_stream.log; exit 1; }
 	@mv $@.part $@
 
-# Hand-off views of the final stage, with the functional constraints
-FINAL_STAGE ?= 11_eco
+# Hand-off views of the final stage, with the functional constraints. The
+# final stage is release 1.1's; 11_eco is release 1.0's.
+FINAL_STAGE ?= $(ECO_STAGE)
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_SDC ?= constraints/prs_func.sdc
 VIEW_ENV = $(FLOW_ENV) FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE)
@@ -102,17 +151,15 @@ $(VIEWS_DIR)/prs.gds: $(FLOW_BUILD)/$(FINAL_STAGE).gds
 .PHONY: views
 views: $(VIEWS_DIR)/prs.gds $(VIEWS_DIR)/prs.spef $(VIEWS_DIR)/prs_SS.lib $(VIEWS_DIR)/prs_TT.lib $(VIEWS_DIR)/prs_FF.lib
 
-# The final stage under the names that the checks beside sign-off read. A
-# routed stage writes its DEF with its database, and its SPEF in the report.
-# Make must not delete them as intermediate files.
+# The final stage's files, which the checks beside sign-off read. A routed
+# stage writes its DEF with its database, and its SPEF in the report. Make
+# must not delete them as intermediate files.
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb ;
 .PRECIOUS: $(FLOW_BUILD)/%.def $(FLOW_BUILD)/%.spef
-$(FLOW_BUILD)/final.%: $(FLOW_BUILD)/$(FINAL_STAGE).%
-	ln -sf $(notdir $<) $@
 
 .PHONY: final_files
-final_files: $(addprefix $(FLOW_BUILD)/final.,def gds spef)
+final_files: $(addprefix $(FLOW_BUILD)/$(FINAL_STAGE).,def gds spef)
 
 .PHONY: floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish eco
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -143,10 +190,11 @@ floorplan_check: $(FLOW_BUILD)/6_place.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/6_place.def --chains $(FLOW_BUILD)/prs_scan_chains.json \
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
-# The chains as the clock tree stage cut them again, on the final layout
+# The chains of the final layout, as the clock tree stage cut them again
+# and, in release 1.1, the ECO spliced the new flops in
 .PHONY: floorplan_check_final
 floorplan_check_final: final_files
-	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/final.def --chains $(SCAN_CHAINS) \
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/$(FINAL_STAGE).def --chains $(SCAN_CHAINS) \
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
 # The check must fail on a known bad layout

@@ -1,7 +1,7 @@
 # Project checks beside sign-off (the simulator runs are in tools/checks.mk,
 # which is included after this file)
 
-CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/eco/checks
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -18,7 +18,7 @@ $(MACRO_VIEWS) &: $(call stamp,macro_views,scripts/macro_views.py)
 macro_views: $(MACRO_VIEWS)
 
 # SLVT share of cells
-SLVT_DESIGN ?= $(BUILD)/flow/final.def
+SLVT_DESIGN ?= $(FLOW_BUILD)/$(FINAL_STAGE).def
 
 .PHONY: slvt_share slvt_share_bad_case
 slvt_share:
@@ -32,7 +32,7 @@ slvt_share_bad_case:
 	fi
 
 # IR maps at 1.25 times the virus power, from the sign-off run's voltages
-IR_DIR ?= $(BUILD)/signoff/prs/ir
+IR_DIR ?= $(BUILD)/signoff/prs_eco/ir
 IR_MAP_DIR ?= $(CHECKS_BUILD)/ir_map
 
 .PHONY: ir_map ir_map_bad_case
@@ -69,7 +69,7 @@ $(CELL_MODELS): $(CELL_MODEL_FILES)
 	mv $@.part $@
 
 # Netlist of the final layout, for the scan shift and power simulations
-FINAL_DEF ?= $(BUILD)/flow/final.def
+FINAL_DEF ?= $(FLOW_BUILD)/$(FINAL_STAGE).def
 FINAL_NETLIST = $(CHECKS_BUILD)/final/prs.v
 
 $(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
@@ -78,8 +78,8 @@ $(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
 
-# Scan shift: the chain list as the clock tree stage cut it again
-SCAN_CHAINS ?= $(BUILD)/flow/prs_scan_chains_cts.json
+# Scan shift through the chains of the final layout
+SCAN_CHAINS ?= $(ECO_SCAN_CHAINS)
 SCAN_DIR = $(CHECKS_BUILD)/scan
 
 $(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) $(call stamp,scan_chains,scripts/scan_chains.py)
@@ -89,7 +89,7 @@ $(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) $(call stamp,scan_chains,scripts/scan_c
 
 # Virus against workload standard-cell power, on the final netlist at SS
 POWER_NETLIST ?= $(FINAL_NETLIST)
-POWER_SPEF ?= $(BUILD)/flow/final.spef
+POWER_SPEF ?= $(FLOW_BUILD)/$(FINAL_STAGE).spef
 POWER_SDC ?= constraints/prs_func.sdc
 POWER_DIR = $(CHECKS_BUILD)/power
 

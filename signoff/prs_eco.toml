@@ -18,6 +18,17 @@ synth = "$eco_dir/synth/prs.v"
 def = "$layout_dir/12_eco_counter.def"
 gds = "$layout_dir/12_eco_counter.gds"
 
+# The ECO starts from the 1.0 final database. Ports, pins, outline and the
+# place of every 1.0 cell stay; the gates that the change leaves dead are
+# removed, and the new flops join the clock tree's leaves. The router keeps
+# to M1 to M7, so the grid's M8 and M9 stay as they are.
+[frozen]
+start = "$layout_dir/11_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_csr.counter[5].*", "u_csr.events[5]*", "u_out_fifo.count_no_match*"]
+reason = "the counter's new flops join the clock tree"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prs_func.sdc"]
