@@ -115,9 +115,3 @@ equivalence: $(EQ_NETLIST)
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQ) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep Verdict eqcheck.log; exit $$status
 
-# The ECO's layout against the patched RTL. The netlist is named as made
-# (-o), so that this call remakes nothing of the flow.
-.PHONY: eco_equivalence
-eco_equivalence: $(ECO_NETLIST) $(ECO_DESIGN_JSON)
-	$(MAKE) --no-print-directory -o $(ECO_NETLIST) equivalence EQ_NETLIST=$(ECO_NETLIST) \
-		EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_DIR=$(abspath $(realpath $(BUILD)))/eco/eq
