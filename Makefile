@@ -96,7 +96,7 @@ ci_floorplan: $(CI_DEF) floorplan_check_bad_case
 # configuration. A failure anywhere fails the target, but every check still
 # runs, so one run shows all that is open.
 SIGNOFF_CONFIG ?= signoff/prs_eco.toml
-SIGNOFF_OUT ?= $(BUILD)/signoff/prs_eco
+SIGNOFF_OUT ?= $(BUILD)/signoff/prs
 SIGNOFF_ARGS ?=
 RELEASE_1_0 = FINAL_STAGE=11_eco SIGNOFF_CONFIG=signoff/prs.toml SIGNOFF_OUT=$(BUILD)/signoff/prs \
 	CHECKS_BUILD=$(BUILD)/checks SCAN_CHAINS=$(FLOW_BUILD)/prs_scan_chains_cts.json BENCH_JSON=design.json \

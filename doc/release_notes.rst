@@ -107,8 +107,9 @@ Known limitations
   (runs/mutants_1.rst).
 - The input ports carry 1,282 hold buffers against their 0 ps outside
   minimum (runs/hold_1.rst).
-- The block has about 86,000 synthesized cells where the mission gave about
-  50,000, because four engines are kept for the 14 macros and 450 Mpps.
+- The block has about 86,000 synthesized cells where the specification's
+  planning estimate was about 50,000, because four engines are kept for the
+  14 macros and 450 Mpps.
 - One set of RC rules serves the slow and the fast corner, the activity for
   power has no glitches, and equivalence was proved with scan_en and
   test_mode at 0.

@@ -590,8 +590,9 @@ proc restore_fillers {fillers} {
 
 legalize_new_cells
 
-# Every 1.0 cell and every net that the patch left alone is held, so that
-# repair can size and buffer only the new logic and the nets that it joined
+# Every 1.0 cell and every net that the patch left alone is held, and every
+# 1.0 cell locked in place, so that repair can size, buffer and move only the
+# new logic and the nets that it joined
 proc hold_old_design {held} {
     set open_nets {}
     foreach net [touched_nets $::start_state] {
@@ -601,6 +602,9 @@ proc hold_old_design {held} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $::before [$inst getName]]} {
             $inst setDoNotTouch $held
+            if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+                $inst setPlacementStatus [expr {$held ? "LOCKED" : "PLACED"}]
+            }
             incr cells
         }
     }
@@ -628,16 +632,21 @@ proc resized_old_cells {} {
     return $resized
 }
 
-# Design rules of the new logic, on estimated wires. Timing is repaired
-# after routing, on extracted wires, since estimates read the 1.0 paths some
-# tens of ps worse than they are.
+# Design rules and setup of the new logic, on estimated wires. Estimates
+# read the 1.0 paths some tens of ps worse than they are, and repair stops
+# at them, so the new paths are finished after routing, on extracted wires.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 write_db $flow_dir/12_eco_counter_placed.odb
 hold_old_design 1
 set utilization_limit [expr {100 * $place_utilization_max}]
+set setup_options {}
+if {[info commands tool_eco_setup_options] ne ""} {
+    set setup_options [tool_eco_setup_options]
+}
 repair_design -slew_margin $eco_slew_margin -max_utilization $utilization_limit
+repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_limit {*}$setup_options
 hold_old_design 0
 puts "eco: [resized_old_cells] cells of 1.0 resized by repair"
 legalize_new_cells
@@ -657,6 +666,22 @@ proc route_changes {state report} {
     global_route -end_incremental
     lassign [split $::signal_layers -] bottom_layer top_layer
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report
+
+    # The router stops when its count of markers no longer falls; a further
+    # call goes on from its wires
+    for {set call 1} {$call < 4 && [router_markers $report] > 0} {incr call} {
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report
+    }
+}
+
+proc router_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
 }
 route_changes $start_state $flow_dir/12_eco_counter_route_drc.rpt
 
@@ -673,10 +698,6 @@ if {$setup_routed < $setup_margin || $hold_routed < $hold_margin} {
     set routed_state [snapshot]
     global_route -start_incremental
     hold_old_design 1
-    set setup_options {}
-    if {[info commands tool_eco_setup_options] ne ""} {
-        set setup_options [tool_eco_setup_options]
-    }
     repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_limit {*}$setup_options
     set hold_options {}
     if {[info commands tool_hold_options] ne ""} {
@@ -706,6 +727,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $moved cells of 1.0 moved, [resized_old_cells] resized"
+
+# The 1.0 cells that the change removed, for the frozen table of sign-off
+set removed {}
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $record 0]]} {
+        lappend removed [string map {\\ ""} $name]
+    }
+}
+set report [open $flow_dir/12_eco_counter_removed.txt w]
+puts $report [join [lsort $removed] \n]
+close $report
+puts "eco: [llength $removed] cells of 1.0 removed"
 
 set checks [final_checks 12_eco_counter]
 save_stage 12_eco_counter

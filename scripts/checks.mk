@@ -32,7 +32,7 @@ slvt_share_bad_case:
 	fi
 
 # IR maps at 1.25 times the virus power, from the sign-off run's voltages
-IR_DIR ?= $(BUILD)/signoff/prs_eco/ir
+IR_DIR ?= $(BUILD)/signoff/prs/ir
 IR_MAP_DIR ?= $(CHECKS_BUILD)/ir_map
 
 .PHONY: ir_map ir_map_bad_case

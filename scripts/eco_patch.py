@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Functional ECO patch: the logic of a resynthesized netlist that the routed netlist lacks.
 
-Both netlists are keyed by structure from the cut points that keep their names (ports, registers, clock
-gates, macros). A gate's key is its function (the cell name without drive strength and threshold voltage)
-and the keys of its inputs, and buffers pass their input's key on. A register, clock gate or macro input
-of the new netlist whose key differs from the same pin's key in the routed netlist is a changed endpoint,
-and so is every pin of a register that the routed netlist lacks. The patch holds the gates of their fan-in
-cones down to the first nets whose keys the routed netlist already has, and names those nets. Gates that
-the change leaves without loads are swept by the stage that applies the patch.
+Both netlists are simulated over the same random patterns of the cut points that keep their names
+(ports, registers, clock gates, macros), so that every net has a value, a bit a pattern. A register,
+clock gate or macro input of the new netlist whose value differs from the same pin's in the routed
+netlist is a changed endpoint, and every pin of a register that the routed netlist lacks is one too.
+Where the new value is the old one or a term of a new register's bit (old | select & bit, as a read of
+the new counter), the old logic stays and an AO21 adds the term. Otherwise the patch holds the fan-in
+cone of the new netlist down to the first nets whose values the routed netlist carries, and names those
+nets. Gates that the change leaves without loads are swept by the stage that applies the patch. Values
+are evidence, not proof: the patched layout is proved equal to the changed RTL afterwards.
 """
 
 import argparse
@@ -395,7 +397,6 @@ def main():
     parser.add_argument("--patterns", type=int, default=65536, help="random patterns a net")
     parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"],
                         help="input ports that the change leaves to the test logic")
-    parser.add_argument("--changed", help="registers that an equivalence check found changed, one a line")
     parser.add_argument("--output", required=True, help="patch, as Tcl lists")
     parser.add_argument("--report", required=True, help="summary of the patch")
     args = parser.parse_args()
@@ -413,7 +414,7 @@ def main():
     # copied with their drivers, never matched.
     least = max(16, args.patterns // 256)
     def telling(value):
-        ones = bin(value).count("1")
+        ones = value.bit_count()
         return least <= ones <= args.patterns - least
     carriers = defaultdict(list)
     for net in list(routed.driver):
@@ -429,20 +430,8 @@ def main():
                      and not name.startswith("scan_lockup_"))
     if removed:
         raise SystemExit(f"eco patch: registers of the routed netlist missing from the new one: {removed[:8]}")
-    # A register that the equivalence check found changed, but whose value no
-    # pattern tells from the old one, changes only on rare inputs (one address,
-    # say). Nets of its cone can't be told apart from the old ones either, so
-    # the whole cone is copied, down to the cut points.
-    proven = set()
-    if args.changed:
-        with open(args.changed) as stream:
-            proven = {line.strip() for line in stream if line.strip()}
-    unknown = proven - set(new.instances)
-    if unknown:
-        raise SystemExit(f"eco patch: changed registers not in the new netlist: {sorted(unknown)[:8]}")
     roots = []
     changed = []
-    whole_cones = []
     for inst, pin, net in endpoints(new):
         if inst in added:
             roots.append(net)
@@ -456,11 +445,7 @@ def main():
         if routed_net is None:
             raise SystemExit(f"eco patch: {inst}/{pin} has no counterpart in the routed netlist")
         if new_values.value(net) != routed_values.value(routed_net):
-            changed.append((inst, pin, net))
-            roots.append(net)
-        elif inst in proven and pin != "CLK":
-            changed.append((inst, pin, net))
-            whole_cones.append(net)
+            changed.append((inst, pin, net, routed_net))
 
     def carriers_of(net):
         """Nets of the routed netlist that carry a new net's value: a cut point's own net first, then
@@ -482,26 +467,117 @@ def main():
             nets.extend(sorted((n for n in carriers[value] if n not in nets), key=rank))
         return nets
 
-    # Whole cones first
+    def cone_size(net, limit=400):
+        """Gates that copying a new net would take, up to a limit."""
+        count = 0
+        stack = [net]
+        seen_nets = set()
+        while stack and count < limit:
+            current = stack.pop()
+            if current in seen_nets or current.startswith("const:"):
+                continue
+            seen_nets.add(current)
+            driver = new.driver.get(current)
+            if driver is None or driver[0] == "port" or carriers_of(current):
+                continue
+            count += 1
+            master, pins = new.instances[driver[0]]
+            if SEQUENTIAL.match(base_name(master)):
+                continue
+            stack.extend(input_net for pin, input_net in pins.items() if new.direction(master, pin) != "OUTPUT")
+        return count
+
+    # Endpoints that only gain a term
+    # Where the new value is the old one or a term in which a new register's
+    # bit stands alone (a read of the new counter: old read data, or the
+    # counter's bit when its address is read), the old logic stays and an
+    # AO21 adds the term: old | (select & bit). The select is taken from a net
+    # of either netlist that carries it; its cone is copied where it is new.
+    mask = new_values.mask
+    bit_nets = {}
+    for inst in added:
+        master, pins = new.instances[inst]
+        for pin, net in pins.items():
+            if new.direction(master, pin) == "OUTPUT":
+                value = new_values.value(net)
+                bit_nets[value] = net
+                bit_nets[value ^ mask] = None
+    for net in new.driver:
+        value = new_values.value(net)
+        if value in bit_nets and bit_nets[value] is None:
+            bit_nets[value] = net
+    select_cache = []
+    gained = []
+    for inst, pin, net, routed_net in changed:
+        if inst == "port":
+            continue
+        new_value = new_values.value(net)
+        old_value = routed_values.value(routed_net)
+        if old_value & ~new_value & mask:
+            continue
+        term = new_value & ~old_value & mask
+        factor = next((value for value in bit_nets if term & ~value & mask == 0
+                       and (value & mask) != mask), None)
+        if factor is None:
+            continue
+        select = None
+        for cached in select_cache:
+            if cached[0] == "and":
+                value = routed_values.value(cached[1]) & new_values.value(cached[2])
+            else:
+                value = (routed_values if cached[0] == "routed" else new_values).value(cached[1])
+            if value & factor == term:
+                select = cached
+                break
+        if select is None:
+            for candidate in routed.driver:
+                value = routed_values.value(candidate)
+                if value & factor == term and telling(value):
+                    select = ("routed", candidate)
+                    break
+        if select is None:
+            found = [candidate for candidate in new.driver
+                     if new.driver[candidate][0] != "port" and new_values.value(candidate) & factor == term]
+            found = sorted(found, key=lambda candidate: (new_values.value(candidate).bit_count(), candidate))[:50]
+            sized = sorted((cone_size(candidate, 41), candidate) for candidate in found)
+            if sized and sized[0][0] <= 40:
+                select = ("new", sized[0][1])
+        if select is None:
+            # An old net joined by an AND2 to a small new one (a decode of the
+            # new address, say): the old nets that hold the term, the most
+            # particular first, each tried with the new nets that complete it
+            wide = sorted((value.bit_count(), candidate) for candidate in routed.driver
+                          for value in [routed_values.value(candidate)]
+                          if term & ~value & mask == 0 and telling(value))
+            for ones, other in wide[:20]:
+                part = routed_values.value(other) & factor
+                found = [candidate for candidate in new.driver
+                         if new.driver[candidate][0] != "port" and new_values.value(candidate) & part == term]
+                sized = sorted((cone_size(candidate, 41), candidate) for candidate in found[:200])
+                if sized and sized[0][0] <= 40:
+                    select = ("and", other, sized[0][1])
+                    break
+        if select is None:
+            continue
+        if select not in select_cache:
+            select_cache.append(select)
+        gained.append((inst, pin, net, routed_net, factor, select))
+    gained_pins = {(entry[0], entry[1]) for entry in gained}
+    for inst, pin, net, routed_net in changed:
+        if (inst, pin) not in gained_pins:
+            roots.append(net)
+    for entry in gained:
+        factor_net = bit_nets[entry[4]]
+        if factor_net is not None:
+            roots.append(factor_net)
+        if entry[5][0] == "new":
+            roots.append(entry[5][1])
+        elif entry[5][0] == "and":
+            roots.append(entry[5][2])
+
     copied = set(added)
     reused = set()
     seen = set()
-    stack = list(whole_cones)
-    while stack:
-        net = stack.pop()
-        if net in seen or net.startswith("const:"):
-            continue
-        seen.add(net)
-        driver = new.driver[net]
-        if driver[0] == "port" or SEQUENTIAL.match(base_name(new.instances[driver[0]][0])):
-            if driver[0] not in copied:
-                reused.add(net)
-            continue
-        copied.add(driver[0])
-        master, pins = new.instances[driver[0]]
-        for pin, input_net in pins.items():
-            if new.direction(master, pin) != "OUTPUT":
-                stack.append(input_net)
 
     # Fan-in cones, down to the first nets whose values the routed netlist carries
     stack = list(roots)
@@ -572,34 +648,72 @@ def main():
         return best[2] if best else None
 
     siblings = {inst: sibling(inst) for inst in added}
+
+    def pin_entry(pin, net, near=None):
+        if net.startswith("const:"):
+            return f"{pin} const {net[6:]}"
+        if net in net_names:
+            return f"{pin} new {net_names[net]}"
+        if net in reused:
+            nets = carriers_of(net)
+            if near in nets:
+                nets = [near]
+            return f"{pin} routed " + tcl_word(" ".join(tcl_word(n) for n in nets[:16]))
+        raise SystemExit(f"eco patch: {pin} on {net}, neither copied nor reused")
+
+    # The gates that add a term to an old endpoint, and inverters of a
+    # register bit where the new netlist has none
+    extra_cells = []
+    gained_targets = {}
+    inverted_bits = {}
+    and_gates = {}
+    for index, (inst, pin, net, routed_net, factor, select) in enumerate(gained, 1):
+        factor_net = bit_nets[factor]
+        if factor_net is not None:
+            factor_entry = pin_entry("A2", factor_net)
+        else:
+            source = bit_nets[factor ^ mask]
+            if source not in inverted_bits:
+                inverted_bits[source] = len(inverted_bits) + 1
+                extra_cells.append((f"eco_counter_inv_{inverted_bits[source]}", "INVx1_ASAP7_75t_R",
+                                    [pin_entry("A", source), f"Y new eco_counter_inv_net_{inverted_bits[source]}"]))
+            factor_entry = f"A2 new eco_counter_inv_net_{inverted_bits[source]}"
+        if select[0] == "routed":
+            select_entry = "A1 routed " + tcl_word(tcl_word(select[1]))
+        elif select[0] == "new":
+            select_entry = pin_entry("A1", select[1])
+        else:
+            if select not in and_gates:
+                and_gates[select] = len(and_gates) + 1
+                number = and_gates[select]
+                extra_cells.append((f"eco_counter_and_{number}", "AND2x2_ASAP7_75t_R",
+                                    ["A routed " + tcl_word(tcl_word(select[1])), pin_entry("B", select[2]),
+                                     f"Y new eco_counter_and_net_{number}"]))
+            select_entry = f"A1 new eco_counter_and_net_{and_gates[select]}"
+        extra_cells.append((f"eco_counter_or_{index}", "AO21x1_ASAP7_75t_R",
+                            [select_entry, factor_entry, "B routed " + tcl_word(tcl_word(routed_net)),
+                             f"Y new eco_counter_or_net_{index}"]))
+        gained_targets[(inst, pin)] = f"new eco_counter_or_net_{index}"
+
     with open(args.output, "w") as stream:
         stream.write(f"# Functional ECO patch, written by scripts/eco_patch.py from {args.new}\n")
         stream.write("# cell: name master sibling {pin kind net ...}; kind is new, routed (its carriers) or const\n")
         stream.write("set eco_cells {\n")
         for inst in sorted(copied, key=lambda name: cell_names[name]):
             master, pins = new.instances[inst]
-            entries = []
             sibling_pins = routed.instances[siblings[inst]][1] if inst in siblings else {}
-            for pin, net in sorted(pins.items()):
-                if net.startswith("const:"):
-                    entries.append(f"{pin} const {net[6:]}")
-                elif net in net_names:
-                    entries.append(f"{pin} new {net_names[net]}")
-                elif net in reused:
-                    nets = carriers_of(net)
-                    near = sibling_pins.get(pin)
-                    if near in nets:
-                        nets = [near]
-                    entries.append(f"{pin} routed " + tcl_word(" ".join(tcl_word(n) for n in nets[:16])))
-                else:
-                    raise SystemExit(f"eco patch: {inst}/{pin} on {net}, neither copied nor reused")
+            entries = [pin_entry(pin, net, sibling_pins.get(pin)) for pin, net in sorted(pins.items())]
             stream.write(f"    {{{tcl_word(cell_names[inst])} {master} {tcl_word(siblings.get(inst) or '')} "
                          f"{{{' '.join(entries)}}}}}\n")
+        for name, master, entries in extra_cells:
+            stream.write(f"    {{{tcl_word(name)} {master} {{}} {{{' '.join(entries)}}}}}\n")
         stream.write("}\n")
         stream.write("# changed endpoints of the routed netlist: instance pin kind net\n")
         stream.write("set eco_endpoints {\n")
-        for inst, pin, net in sorted(changed):
-            if net in net_names:
+        for inst, pin, net, routed_net in sorted(changed):
+            if (inst, pin) in gained_targets:
+                target = gained_targets[(inst, pin)]
+            elif net in net_names:
                 target = f"new {net_names[net]}"
             else:
                 target = "routed " + tcl_word(" ".join(tcl_word(n) for n in carriers_of(net)[:16]))
@@ -613,16 +727,19 @@ def main():
         stream.write(f"patterns {args.patterns}\n")
         stream.write(f"added_registers_and_gates {len(added)}\n")
         stream.write(f"changed_endpoints {len(changed)}\n")
-        stream.write(f"whole_cones {len(whole_cones)}\n")
-        stream.write(f"cells {len(copied)}\n")
+        stream.write(f"endpoints_gaining_a_term {len(gained)}\n")
+        stream.write(f"cells {len(copied) + len(extra_cells)}\n")
+        stream.write(f"cells_copied {len(copied)}\n")
+        stream.write(f"cells_for_terms {len(extra_cells)}\n")
         stream.write(f"new_nets {len(net_names)}\n")
         stream.write(f"reused_nets {len(reused)}\n")
         stream.write("cells_by_kind\n")
         for kind, count in sorted(kinds.items()):
             stream.write(f"  {kind} {count}\n")
         stream.write("changed\n")
-        for inst, pin, net in sorted(changed):
-            stream.write(f"  {inst} {pin}\n")
+        for inst, pin, net, routed_net in sorted(changed):
+            how = "gains a term" if (inst, pin) in gained_targets else "new cone"
+            stream.write(f"  {inst} {pin} ({how})\n")
         stream.write("added\n")
         for inst in added:
             stream.write(f"  {inst} (beside {siblings[inst]})\n")

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--output", required=True, help="manifest to write")
     parser.add_argument("--source", action="append", default=[], help="file that the hand-off was built from")
     parser.add_argument("--signoff", help="report.json of the sign-off run that the hand-off quotes")
+    parser.add_argument("--release", help="line that names the release and how its layout was made")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -55,6 +56,8 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain").splitlines()]
     lines = [f"# Hand-off of prs, built from commit {commit}"]
+    if args.release:
+        lines.append(f"# {args.release}")
     if changed:
         lines.append(f"# The work tree differed from that commit in {len(changed)} paths:")
         lines += [f"#   {name}" for name in changed]

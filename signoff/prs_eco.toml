@@ -1,8 +1,17 @@
 # prs parser block, release 1.1: the NO_MATCHES counter as an ECO on the 1.0
 # layout. The design is the copy of the sources with the patches in eco/.
-include = ["signoff/prs.limits.toml", "signoff/prs.sources.toml"]
+# The ECO starts from the 1.0 final database: its frozen table, with the
+# cells that the change removed, is written by make eco_frozen. Ports, pins,
+# outline and the place of every other 1.0 cell stay, and the clock tree
+# changes only by the new counter's clock. The router keeps to M1 to M7, so
+# the grid's M8 and M9 stay as they are.
+include = ["signoff/prs.limits.toml", "signoff/prs.sources.toml", "signoff/prs_eco.frozen.toml"]
 design = "$eco_dir/src/design.json"
 patience = 3
+
+# The block keeps its name, so that release 1.1 is held to the record of the
+# figures that release 1.0 set, until a run of its own renews them.
+name = "prs"
 
 # Folders of the netlist and the layout; a run on a saved copy sets them by -D.
 # The power run is the virus unless -D names another run and its window.
@@ -17,17 +26,6 @@ power_to = "window_end_ns"
 synth = "$eco_dir/synth/prs.v"
 def = "$layout_dir/12_eco_counter.def"
 gds = "$layout_dir/12_eco_counter.gds"
-
-# The ECO starts from the 1.0 final database. Ports, pins, outline and the
-# place of every 1.0 cell stay; the gates that the change leaves dead are
-# removed, and the new flops join the clock tree's leaves. The router keeps
-# to M1 to M7, so the grid's M8 and M9 stay as they are.
-[frozen]
-start = "$layout_dir/11_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["u_csr.counter[5].*", "u_csr.events[5]*", "u_out_fifo.count_no_match*"]
-reason = "the counter's new flops join the clock tree"
 
 [[mode]]
 name = "func"
