@@ -91,7 +91,6 @@ synth-engines:
 # serves, for RTL whose reference findings name x, undriven nets or full_case
 # and which fails only there.
 EQ_NETLIST ?= $(BUILD)/synth/prs.v
-EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_STAGES ?= $(BUILD)/synth/stages
 EQ_WALL ?= 3600
 EQ_GOLDEN_X ?= free
@@ -107,7 +106,7 @@ equivalence: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
 	@$(SYNTH) ref --top prs -G ENGINES=$(ENGINES) $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix --lib ,$(SS_LIBS)) \
-		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_ports.py scan_out < $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	@if [ -d $(EQ_STAGES) ]; then cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
