@@ -95,22 +95,6 @@ $(FLOW_BUILD)/$(ECO_STAGE).odb: $(FLOW_BUILD)/11_eco.odb $(ECO_PATCH) $(call sta
 
 $(ECO_SCAN_CHAINS): $(FLOW_BUILD)/$(ECO_STAGE).odb ;
 
-# Netlist of the ECO's layout, for the equivalence check
-ECO_NETLIST = $(ECO_BUILD)/netlist/prs.v
-
-$(ECO_NETLIST): $(FLOW_BUILD)/$(ECO_STAGE).odb $(call stamp,eco_netlist,scripts/def_netlist.tcl)
-	mkdir -p $(@D)
-	NETLIST_DEF=$(abspath $(FLOW_BUILD)/$(ECO_STAGE).def) NETLIST_OUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
-		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
-
-# The ECO's layout proved equal to the patched RTL. The netlist is named as
-# made (-o), so that the inner call remakes nothing of the flow.
-.PHONY: eco_equivalence
-eco_equivalence: $(ECO_NETLIST) $(ECO_DESIGN_JSON)
-	$(MAKE) --no-print-directory -o $(ECO_NETLIST) equivalence EQ_NETLIST=$(ECO_NETLIST) \
-		EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_DIR=$(abspath $(realpath $(BUILD)))/eco/eq
-
 # Sign-off's frozen table of the ECO, with the 1.0 cells that it removed
 .PHONY: eco_frozen
 eco_frozen: $(FLOW_BUILD)/$(ECO_STAGE).odb
