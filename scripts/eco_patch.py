@@ -270,8 +270,9 @@ class Signatures:
     """Values of every net over the same random patterns of the cut points in both netlists.
 
     A quarter of the patterns are uniform. In the rest each bus of cut points (a register's bits, a
-    port) holds a number below 2^w, w from 0 to 6, so that decodes of one address or one code are
-    reached too, together with the few other conditions that enable them.
+    port) holds a number below 2^w, w from 0 to 6, in half of them moved up by 0 to 56 bits, so that
+    decodes of one address or one code are reached together with the few other conditions that
+    enable them, and the high bits of a counter still vary.
     """
 
     def __init__(self, netlist, functions, patterns):
@@ -301,6 +302,8 @@ class Signatures:
             generator = numpy.random.default_rng(group_seed)
             widths = generator.integers(0, 7, small_count)
             small = generator.integers(0, 1 << 62, small_count, dtype=numpy.int64) % (1 << widths)
+            shifts = numpy.where(generator.random(small_count) < 0.5, 0, generator.integers(0, 57, small_count))
+            small = small << shifts
             SMALL_VALUES[group_seed] = small
         if bit <= 62:
             bits = ((small >> bit) & 1).astype(numpy.uint8)
@@ -495,6 +498,7 @@ def main():
     # of either netlist that carries it; its cone is copied where it is new.
     mask = new_values.mask
     bit_nets = {}
+    bit_owner = {}
     for inst in added:
         master, pins = new.instances[inst]
         for pin, net in pins.items():
@@ -502,11 +506,47 @@ def main():
                 value = new_values.value(net)
                 bit_nets[value] = net
                 bit_nets[value ^ mask] = None
+                bit_owner[value] = bit_owner[value ^ mask] = inst
     for net in new.driver:
         value = new_values.value(net)
         if value in bit_nets and bit_nets[value] is None:
             bit_nets[value] = net
     select_cache = []
+
+    def find_select(term, factor):
+        """A net, or an AND of an old and a small new one, that with the factor gives the term."""
+        for cached in select_cache:
+            if cached[0] == "and":
+                value = routed_values.value(cached[1]) & new_values.value(cached[2])
+            else:
+                value = (routed_values if cached[0] == "routed" else new_values).value(cached[1])
+            if value & factor == term:
+                return cached
+        for candidate in routed.driver:
+            value = routed_values.value(candidate)
+            if value & factor == term and telling(value):
+                return ("routed", candidate)
+        found = [candidate for candidate in new.driver
+                 if new.driver[candidate][0] != "port" and new_values.value(candidate) & factor == term]
+        found = sorted(found, key=lambda candidate: (new_values.value(candidate).bit_count(), candidate))[:50]
+        sized = sorted((cone_size(candidate, 41), candidate) for candidate in found)
+        if sized and sized[0][0] <= 40:
+            return ("new", sized[0][1])
+        # An old net joined by an AND2 to a small new one (a decode of the new
+        # address, say): the old nets that hold the term, the most particular
+        # first, each tried with the new nets that complete it
+        wide = sorted((value.bit_count(), candidate) for candidate in routed.driver
+                      for value in [routed_values.value(candidate)]
+                      if term & ~value & mask == 0 and telling(value))
+        for ones, other in wide[:20]:
+            part = routed_values.value(other) & factor
+            found = [candidate for candidate in new.driver
+                     if new.driver[candidate][0] != "port" and new_values.value(candidate) & part == term]
+            sized = sorted((cone_size(candidate, 41), candidate) for candidate in found[:200])
+            if sized and sized[0][0] <= 40:
+                return ("and", other, sized[0][1])
+        return None
+
     gained = []
     for inst, pin, net, routed_net in changed:
         if inst == "port":
@@ -516,47 +556,19 @@ def main():
         if old_value & ~new_value & mask:
             continue
         term = new_value & ~old_value & mask
-        factor = next((value for value in bit_nets if term & ~value & mask == 0
-                       and (value & mask) != mask), None)
-        if factor is None:
-            continue
+        # A bit that holds the term is a candidate. Where few patterns reach
+        # the term, several bits may hold it, so only the bits of the
+        # endpoint's own index are tried where there are any (read-data bit k
+        # pairs with the counter's bit k), else the first three.
+        index = re.findall(r"\[(\d+)\]", inst)[-1:]
+        factors = [value for value in bit_nets if term & ~value & mask == 0 and (value & mask) != mask]
+        matching = [value for value in factors if re.findall(r"\[(\d+)\]", bit_owner[value])[-1:] == index]
+        factors = matching or sorted(factors, key=lambda value: (bit_owner[value], value & 1))[:3]
         select = None
-        for cached in select_cache:
-            if cached[0] == "and":
-                value = routed_values.value(cached[1]) & new_values.value(cached[2])
-            else:
-                value = (routed_values if cached[0] == "routed" else new_values).value(cached[1])
-            if value & factor == term:
-                select = cached
+        for factor in factors:
+            select = find_select(term, factor)
+            if select is not None:
                 break
-        if select is None:
-            for candidate in routed.driver:
-                value = routed_values.value(candidate)
-                if value & factor == term and telling(value):
-                    select = ("routed", candidate)
-                    break
-        if select is None:
-            found = [candidate for candidate in new.driver
-                     if new.driver[candidate][0] != "port" and new_values.value(candidate) & factor == term]
-            found = sorted(found, key=lambda candidate: (new_values.value(candidate).bit_count(), candidate))[:50]
-            sized = sorted((cone_size(candidate, 41), candidate) for candidate in found)
-            if sized and sized[0][0] <= 40:
-                select = ("new", sized[0][1])
-        if select is None:
-            # An old net joined by an AND2 to a small new one (a decode of the
-            # new address, say): the old nets that hold the term, the most
-            # particular first, each tried with the new nets that complete it
-            wide = sorted((value.bit_count(), candidate) for candidate in routed.driver
-                          for value in [routed_values.value(candidate)]
-                          if term & ~value & mask == 0 and telling(value))
-            for ones, other in wide[:20]:
-                part = routed_values.value(other) & factor
-                found = [candidate for candidate in new.driver
-                         if new.driver[candidate][0] != "port" and new_values.value(candidate) & part == term]
-                sized = sorted((cone_size(candidate, 41), candidate) for candidate in found[:200])
-                if sized and sized[0][0] <= 40:
-                    select = ("and", other, sized[0][1])
-                    break
         if select is None:
             continue
         if select not in select_cache:
