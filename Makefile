@@ -121,13 +121,13 @@ own_checks: final_files
 	$(MAKE) --no-print-directory power_ratio
 	$(MAKE) --no-print-directory ir_map IR_DIR=$(SIGNOFF_OUT)/ir
 	$(MAKE) --no-print-directory ir_map_bad_case
-	$(MAKE) --no-print-directory ir_mbist
 	$(MAKE) --no-print-directory floorplan_check floorplan_check_final floorplan_check_bad_case
 	$(MAKE) --no-print-directory hold_buffers
 
 # IR drop of the memory BIST run, which accesses every macro in every cycle
 # where the virus leaves some port cycles free: sign-off's power and IR
-# checks on the window of that run, and the IR map at 1.25 times its power
+# checks on the window of that run, and the IR map at 1.25 times its power.
+# It runs on its own, beside make signoff.
 MBIST_IR_OUT = $(SIGNOFF_OUT)_mbist
 
 .PHONY: ir_mbist

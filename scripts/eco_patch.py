@@ -507,10 +507,6 @@ def main():
                 bit_nets[value] = net
                 bit_nets[value ^ mask] = None
                 bit_owner[value] = bit_owner[value ^ mask] = inst
-    for net in new.driver:
-        value = new_values.value(net)
-        if value in bit_nets and bit_nets[value] is None:
-            bit_nets[value] = net
     select_cache = []
 
     def find_select(term, factor):
@@ -673,8 +669,10 @@ def main():
             return f"{pin} routed " + tcl_word(" ".join(tcl_word(n) for n in nets[:16]))
         raise SystemExit(f"eco patch: {pin} on {net}, neither copied nor reused")
 
-    # The gates that add a term to an old endpoint, and inverters of a
-    # register bit where the new netlist has none
+    # The gates that add a term to an old endpoint, and an inverter of each
+    # register output that a term takes in the other polarity. A net of the
+    # new netlist with the inverted value is not taken: over these few
+    # patterns a carry of the counter matched some of its bits.
     extra_cells = []
     gained_targets = {}
     inverted_bits = {}

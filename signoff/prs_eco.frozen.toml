@@ -8,9 +8,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "The new counter's flops, its clock gate and the gate's leaf buffers join the clock tree. The cells named one by one fed only the read data and the address decode that the change replaced, and were removed as dead once their loads had moved to the new logic."
 except = [
-    "u_csr.counter[5].*", "u_csr.events[5]*", "u_out_fifo.count_no_match*", "eco_counter_clkbuf_*", "_124565_", "_129783_",
-    "_129784_", "_129785_", "_129922_", "_129932_", "_133093_", "_133094_",
-    "_133375_", "_135511_", "_135519_", "_135528_", "_137534_", "_137535_",
-    "_137536_", "_137592_", "_137593_", "_137594_", "_137612_", "_137629_",
-    "_137857_", "_137885_", "_138073_", "_138078_", "_139785_", "rebuffer24038",
+    "u_csr.counter[5].*", "u_csr.events[5]*", "u_out_fifo.count_no_match*", "eco_counter_clkbuf_*", "_129783_", "_129784_",
+    "_129785_", "_129922_", "_129932_",
 ]
