@@ -147,3 +147,23 @@ reason = "the fail bits are final one cycle before done rises and are captured o
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset of the TAP alone; TMS is held high while it is released, so the TAP stays in Test-Logic-Reset whichever tck edge first sees the release"
+
+# The ECO's own targets, on the frozen figures. The patch of the change's own
+# synthesis (build/eco/patch/patch.rpt) holds 238 cells: 35 registers and the
+# clock gate, 138 gates of new cones, and 65 cells that add the counter's
+# bit to the 32 read-data bits (an AND2, 32 AO21, 32 inverters).
+[[goal]]
+figure = "cells_added"
+max = 479                      # the patch's 238 cells, the clock gate's 3 leaf buffers, and as many again for repair
+[[goal]]
+figure = "cells_removed"
+max = 138                      # a 1.0 gate dies only where a copied cone replaces it: at most the 138 gates copied
+[[goal]]
+figure = "cells_resized"
+max = 0                        # repair holds every 1.0 cell
+[[goal]]
+figure = "cells_moved"
+max = 0                        # every 1.0 cell is locked while the new ones are placed
+[[goal]]
+figure = "nets_rerouted"
+max = 636                      # the patch's 318 nets (173 copied, 65 of the added terms, 44 it joins, 36 endpoints), and as many again for repair, the scan links and the router's neighbours
