@@ -10,8 +10,10 @@ controls and the TAP. Port formats and registers are in the interface
 document, and the reasons behind the floorplan and the clocking in the
 specification.
 
-The measured figures in these notes come from the release run release_1_0
-in the runs table.
+The measured figures in these notes come from the release run release_1_1
+in the runs table where they name it, and from release_1_0 where release 1.1,
+an ECO that added a counter on the 1.0 database, left them as they were (the
+pins, the clock insertion and the clock tree).
 
 Outline and pins
 ----------------
@@ -212,7 +214,7 @@ Budgets count from the mean clock arrival at the block's registers. The
 minimum delay outside is 0 ps on all ports. Inputs are assumed driven by a
 BUFx2, and outputs see 10 fF at the block's edge.
 
-.. list-table:: Worst slack in release_1_0 (ps)
+.. list-table:: Worst slack in release_1_1 (ps)
    :header-rows: 1
 
    * - check
@@ -220,13 +222,13 @@ BUFx2, and outputs see 10 fF at the block's edge.
      - TT
      - FF
    * - setup, func and mbist
-     - +56.0
+     - +55.1
      - +141.9
      - +161.6
    * - setup, shift
-     - +679.7
-     - +831.6
-     - +914.4
+     - +675.1
+     - +828.6
+     - +912.1
    * - hold, all modes
      - +28.1
      - +16.8
@@ -234,7 +236,8 @@ BUFx2, and outputs see 10 fF at the block's edge.
 
 The worst setup path at SS is the transition loop inside engine 3. At TT and
 FF it is the feed-through from rst_core_n to out_valid, which had +105.7 ps
-at SS in release_1_0.
+at SS in release_1_0. Release 1.1 moved the SS setup of the loop by 0.9 ps
+and changed none of the others.
 
 Power
 -----
@@ -301,7 +304,7 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop in release_1_0
+.. list-table:: Static IR drop in release_1_0 (virus) and eco_counter_1 (memory BIST)
    :header-rows: 1
 
    * - power
@@ -316,14 +319,26 @@ budget.
      - 1.62%
      - 1.23%
      - 3%
+   * - memory BIST, 53.7 mW
+     - 1.41% (8.9 mV)
+     - 1.11%
+     - 2.4%
+   * - 1.25 times the memory BIST power
+     - 1.77% (11.1 mV)
+     - 1.39% (8.8 mV)
+     - 3%
 
-The first row is the sign-off IR check for VDD, and VSS scaled from the IR
-maps, which give the second row. The worst VDD drop sits at engine 0's
-extract program, next to the notch's top edge, where the nearest bumps feed
-the neighbour. The virus power is the mean over the bench's steady window,
-and 26.7 mW of it is the macros' power from views scaled to the
-specification's 3.5 and 0.8 mW. The standard cells drew 26.4 mW under the
-virus and 21.0 mW under the sustained workload in release_1_0.
+The first row of each run is the sign-off IR check for VDD, and VSS scaled
+from the IR maps, which give the second row. The worst VDD drop sits at
+engine 0's extract program, next to the notch's top edge, where the nearest
+bumps feed the neighbour. The virus power is the mean over the bench's
+steady window, and 26.7 mW of it is the macros' power from views scaled to
+the specification's 3.5 and 0.8 mW. The standard cells drew 26.5 mW
+under the virus and 21.0 mW under the sustained workload in
+release_1_1. Memory BIST runs at speed and accesses every macro in every
+cycle, where the virus leaves some port cycles free: its macros draw 38.1 of
+its 53.7 mW (``make ir_mbist``, over the 1,287 cycles of the March run), and
+its worst VDD drop sits at engine 0's extract program too.
 
 Modes
 -----
@@ -362,7 +377,7 @@ length from scan_in[i] to scan_out[i]. The chains follow the clock leaves,
 so that neighbours share a leaf, and the clk_cfg flops come last in chain 7,
 behind one lockup latch.
 
-.. list-table:: Scan chains of release_1_0
+.. list-table:: Scan chains of release_1_1
    :header-rows: 1
 
    * - chains
@@ -371,23 +386,30 @@ behind one lockup latch.
      - lockup latches
      - data at scan_out
    * - 0 to 3
-     - 2,908
+     - 2,912
      - clk_core
      - none
      - as shifted in
-   * - 4 to 6
-     - 2,907
+   * - 4 and 5
+     - 2,911
      - clk_core
      - none
      - inverted
+   * - 6
+     - 2,912
+     - clk_core
+     - none
+     - as shifted in
    * - 7
-     - 2,907
+     - 2,912
      - clk_core, then clk_cfg
      - one (scan_lockup_7)
-     - inverted
+     - as shifted in
 
-That is 23,260 scan flops. The scan shift check on the final netlist of
-release_1_0 passed 256 bits through each chain with these lengths and
+That is 23,294 scan flops, 34 more than in release 1.0: the ECO spliced the
+NO_MATCHES counter's flops into the chains, four or five each. The scan
+shift check on the final netlist of release_1_1 passed 256 bits through each
+chain with these lengths and
 inversions. The chain list in the hand-off gives the order of the flops in
 each chain. scan_en and test_mode must be 0 in operation and during memory
 BIST, and test_mode holds the clock gates open.

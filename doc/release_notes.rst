@@ -1,6 +1,81 @@
 Release notes
 =============
 
+prs 1.1
+-------
+
+Release 1.1 adds the read-only counter NO_MATCHES at 0x0024 (interface
+document, section Registers), which counts the header vectors taken with
+out_error NO_MATCH, so that software can tell a rule table that lacks a row
+for some traffic from short or malformed packets. It reaches the block as a
+functional ECO on the 1.0 database: the 1.0 sources, scripts and settings are
+unchanged, the RTL and bench changes stand as patches in eco/, and the stage
+12_eco_counter adds the change to the 1.0 final database (runs/eco_counter_1.rst).
+The release run of 1.1 is under way; the figures below come from the run
+that renewed the record of figures on the same layout.
+
+The ECO
+~~~~~~~
+
+The ECO's patch, from the resynthesized RTL, holds 238 cells: the 34 new
+flops and their clock gate, 138 gates of the new address decode and counter,
+and 65 cells that add the counter's bit to each of the 32 read-data bits,
+whose 1.0 read mux stays. On the 1.0 database it added 332 cells with the
+clock gate's three leaf buffers and the repair of the new paths, removed
+five gates that the change left dead, moved or resized no 1.0 cell, and
+rerouted 612 nets; the grid's M8 and M9 are unchanged.
+
+.. list-table:: Release 1.1 against release 1.0 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup at SS, func and mbist
+     - +56.0 ps
+     - +55.1 ps
+   * - setup at SS, shift
+     - +679.7 ps
+     - +675.1 ps
+   * - hold at FF, every mode
+     - +6.6 ps
+     - +6.6 ps
+   * - placed cells
+     - 99,660
+     - 99,987
+   * - cell area
+     - 17,205.8 um2
+     - 17,242.7 um2
+   * - power, virus window
+     - 53.06 mW
+     - 53.09 mW
+   * - scan chains
+     - 2,907 or 2,908 flops
+     - 2,911 or 2,912 flops
+
+The IR drop of the memory BIST run was taken for the first time: 1.77% on VDD
+at 1.25 times its 53.7 mW, against 3%.
+
+Hand-off files that changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every file of the hand-off is written again from the ECO's database and its
+sign-off run: the layout, abstract, netlist, timing models, parasitics,
+constraints, virus activity, IR maps, timing summary and scan chain table.
+The abstract's pins, obstructions and size are those of 1.0. The scan chains
+are longer by four or five flops each. The manifest names the release and its
+commit.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.0 stand, and:
+
+- The ECO patch rests on simulation of both netlists over random patterns,
+  and sign-off's equivalence check is its proof.
+- The memory BIST power window is bounded by the ports, and may be a few
+  cycles off the March run itself.
+
 prs 1.0
 -------
 

@@ -217,3 +217,11 @@ runs/prs_routed.png: flow/picture.tcl $(FLOW_BUILD)/11_eco.odb
 
 .PHONY: routed_picture
 routed_picture: runs/prs_routed.png
+
+# The ECO's layout with its new cells in red
+runs/prs_eco.png: scripts/eco_picture.py $(FLOW_BUILD)/$(ECO_STAGE).odb
+	$(PYTHON) scripts/eco_picture.py --def $(FLOW_BUILD)/$(ECO_STAGE).def --start $(FLOW_BUILD)/11_eco.def \
+		--lef $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_64x28.lef) --output $@
+
+.PHONY: eco_picture
+eco_picture: runs/prs_eco.png

@@ -18,32 +18,31 @@ interface [doc/interface.rst](doc/interface.rst), the integration notes
 
 ## Status
 
-Release 1.0 is **signed off**. From a clean checkout and an empty build
-folder, the layout was built at commit 3821cd7, a sign-off run renewed the
-record of figures (runs/signoff.csv, commit 94a4f5b), and `make signoff
-SIGNOFF_ARGS="--release -j 14"` on that checkout ended in
-`SIGNOFF PASS prs: 29 passed` with every own check passing ([runs/release_1_0.rst](runs/release_1_0.rst)).
-`make handoff` then built the hand-off files at commit 0af85a2, which
-mended a hand-off script. The release is tagged `v1.0`, and the commits after
-3821cd7 change no input of the layout or of sign-off. The release notes are
-[doc/release_notes.rst](doc/release_notes.rst). The figures below come from
-release_1_0 on commit 94a4f5b, which differs from 3821cd7 in the record alone.
+Release 1.0 is **signed off** and tagged `v1.0` ([runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.1 adds the read-only counter NO_MATCHES (0x0024) as a functional
+ECO on the 1.0 database ([runs/eco_counter_1.rst](runs/eco_counter_1.rst),
+[picture](runs/prs_eco.png) with the ECO's cells in red). Its layout was
+built from an empty build folder at commit f430ec3, and a sign-off run on the
+same layout renewed the record of figures (runs/signoff.csv, commit 80f826c).
+Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` on that clean
+checkout, is under way, so release 1.1 is **not yet signed off**.
 
-| target | limit | measured | run |
+| target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
-| setup, func/shift/mbist at SS, TT, FF | met | +56.0 ps at SS (func, mbist), +679.7 ps (shift), +141.9 ps TT, +161.6 ps FF | release_1_0 |
-| hold, every mode and corner | met | +6.6 ps at FF, +16.8 ps TT, +28.1 ps SS, every mode | release_1_0 |
-| throughput | 450 Mpps | 450.0 (virus and workload) | release_1_0, bench |
-| die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | release_1_0 |
-| SLVT share | at most 32% of cells | 13.5% (13,450 of 99,660 cells) | release_1_0, own check |
-| utilization over the L | 53% at freeze | 53.01% synthesized, 57.4% placed, 58.7% routed (17,206 um2 of cells and taps) | release_1_0, own check |
-| static IR drop | 3% at 1.25 times the virus power | 1.62% VDD, 1.23% VSS at 1.25 times the steady virus power of 53.1 mW ([map](runs/ir_vdd.png)), 1.29% and 0.98% at 1.0 times against 2.4% | release_1_0, own map |
-| virus power against workload | at least 1.2 times | 1.258 (26.4 mW against 21.0 mW, routed netlist with the flow's parasitics) | release_1_0, own check |
-| cells | about 86,000 planned, limit 100,000 | 85,736 synthesized, 99,660 placed with taps, buffers and repairs, 1,428 of them hold buffers | release_1_0 |
-| clock tree | slew at most 60 ps | latency 301 ps at SS, skew 30.5 ps, slew 41.4 ps, port skew 18.7 ps | release_1_0 |
-| DRC, LVS | kit deck clean | 0 judged markers on the 157 sampled windows of the release run and on two more draws of 157, about 291 distinct windows of 784; LVS clean | release_1_0, drc_seeds_1 |
-| scan, MBIST | pass on the final netlist | 8 chains shifted; every bench run, MBIST through the TAP included, on both netlists | release_1_0, own check |
-| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.2%, 93.3% / 95% (3 survivors, [runs/mutants_1.rst](runs/mutants_1.rst)) | release_1_0 |
+| setup, func/shift/mbist at SS, TT, FF | met | +55.1 ps at SS (func, mbist), +675.1 ps (shift), +141.9 ps TT, +161.6 ps FF | +56.0, +679.7, +141.9, +161.6 ps |
+| hold, every mode and corner | met | +6.6 ps at FF, +16.8 ps TT, +28.1 ps SS | the same |
+| throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 |
+| die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same |
+| SLVT share | at most 32% of cells | 13.5% (13,527 cells) | 13.5% (13,450 of 99,660) |
+| static IR drop | 3% at 1.25 times the virus power | not yet measured on 1.1 (release run) | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| IR drop under memory BIST | 3% at 1.25 times its power (the virus's limit) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW; 1.41% at 1.0 times ([eco_counter_1](runs/eco_counter_1.rst)) | not measured |
+| virus power against workload | at least 1.2 times | 1.258 (26.5 against 21.0 mW, own check) | 1.258 (26.4 against 21.0 mW) |
+| cells | about 86,000 planned, limit 100,000 | 85,964 synthesized, 99,987 placed | 85,736, 99,660, 1,428 hold buffers |
+| ECO, frozen figures | goals in signoff/prs_eco.toml | 332 cells added, 5 removed, 0 moved or resized, 612 nets rerouted; M8 and M9 unchanged | (no ECO) |
+| clock tree | slew at most 60 ps | the 1.0 tree, with the new counter's gate and 3 leaf buffers beside its sibling's | latency 301 ps at SS, skew 30.5 ps, port skew 18.7 ps |
+| DRC, LVS | kit deck clean | not yet run on 1.1 (release run) | 0 markers on about 291 of 784 windows; LVS clean |
+| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
+| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors), on the patched RTL | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
 
 ## Building
 
@@ -54,29 +53,48 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
     make synth           # netlist at SS
     make place           # floorplan, grid, scan, placement (build/flow)
-    make eco views       # clock tree, routing, GDS, ECO, views
-    make signoff         # all of the above, the sign-off command and the own checks
+    make eco views       # clock tree, routing, GDS, the 1.0 timing ECO (11_eco), views
+    make eco_counter     # release 1.1: the NO_MATCHES counter as an ECO on 11_eco (12_eco_counter)
+    make signoff         # all of the above, the sign-off command and the own checks, on release 1.1
+    make signoff_1_0     # the same on the 1.0 database with the 1.0 configuration
+    make ir_mbist        # power and IR of the memory BIST run, and its IR map at 1.25 times
     make handoff         # the chip's files in build/handoff, after a passing sign-off
 
 Make `build/` a link to a scratch folder before the first build. A build from
-an empty folder to the routed GDS takes about 15 minutes on four threads. A
-whole sign-off run takes about an hour and three quarters, and `make handoff`
-about five minutes. Each stage depends on a content stamp of its scripts and
-settings (build/stamps), so a new checkout over an old build folder redoes
-only what changed. `make signoff SIGNOFF_ARGS=--record` renews
-runs/signoff.csv. A release run (`SIGNOFF_ARGS=--release`) compares its
-figures with that record and cannot write it.
+an empty folder to the routed GDS of 1.0 takes about 15 minutes on four
+threads, and the ECO about ten more. A whole sign-off run takes about two
+hours, and `make handoff` about five minutes. Each stage depends on a content
+stamp of its scripts and settings (build/stamps), so a new checkout over an
+old build folder redoes only what changed. `make signoff
+SIGNOFF_ARGS=--record` renews runs/signoff.csv. A release run
+(`SIGNOFF_ARGS=--release`) compares its figures with that record and cannot
+write it.
+
+Release 1.1 is made the way an ECO is: the 1.0 RTL, bench, scripts and
+settings stay as they are, so `make` still builds the 1.0 database, and
+`git checkout v1.0 && make signoff` signs it off. The RTL change
+(eco/rtl.patch) and the bench and model change (eco/bench.patch) are applied
+to a copy in build/eco/src. The patched RTL is synthesized with the 1.0
+settings, and `scripts/eco_patch.py` finds the logic that the routed 1.0
+netlist lacks. The stage `flow/eco_counter.tcl` adds it to the 1.0 final
+database, places and routes only what changed, and splices the new flops
+into the scan chains. Its sign-off configuration, signoff/prs_eco.toml,
+includes the same locked limits and a frozen table
+(signoff/prs_eco.frozen.toml, written by `make eco_frozen`) whose start is
+the 1.0 final database.
 
 ## Test command
 
     make ci
 
-It runs the model's own tests, `signoff run signoff/prs.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the
-equivalence of the placed netlist with the RTL, `signoff run --early` on the
-placed layout, and the floorplan and scan target check (which must fail its
-bad case). `.ci/run` installs what is missing and calls it. It passed in
-16.6 minutes from an empty build folder on commit ed54603, beside other runs.
+It runs the model's own tests on the 1.0 and the patched copy, `signoff run
+signoff/prs.toml --only lock,design,bench,coverage,mutants`, `signoff run
+signoff/prs_eco.toml --only lock,design,bench` on the patched copy, the flow
+through placement, the equivalence of the placed netlist with the RTL,
+`signoff run --early` on the placed layout, and the floorplan and scan
+target check (which must fail its bad case). `.ci/run` installs what is
+missing and calls it. It passed in 22 minutes from an empty build folder on commit f430ec3, at
+low priority beside two sign-off runs.
 
 ## Open items
 
@@ -93,6 +111,14 @@ does not settle:
 - Three mutants survive ([runs/mutants_1.rst](runs/mutants_1.rst)). Each
   changes a register but no port. A register assertion would need the bench
   to reach inside the design, which sign-off refuses.
+- The ECO patch is found by simulating both netlists over 65,536 random
+  patterns, which is evidence and not proof; sign-off's equivalence check
+  proves the ECO layout equal to the resynthesized RTL. Our own equivalence
+  run on the routed netlist ended inconclusive and was dropped
+  ([runs/eco_counter_1.rst](runs/eco_counter_1.rst)).
+- The memory BIST power window is bounded by what the ports show (drain done,
+  in_ready back), which may be a few cycles off the March run's own start
+  and end.
 - 1,282 hold buffers (about two per input) delay the input ports, whose
   outside budget has a minimum of 0 ps against 5% OCV on the whole clock
   insertion ([runs/hold_1.rst](runs/hold_1.rst)). Clocking the input
