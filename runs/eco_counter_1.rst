@@ -23,8 +23,8 @@ patched RTL (the same three survivors as release 1.0, runs/mutants_1.rst).
 The patch
 ---------
 
-The patched RTL synthesized to 85,978 cells with the 1.0 settings, 228 more
-than 1.0. Synthesis is global, so the new netlist differs from the 1.0
+The patched RTL synthesized to 85,964 cells with the 1.0 settings (sign-off's
+count), 228 more than 1.0. Synthesis is global, so the new netlist differs from the 1.0
 netlist well beyond the change: keyed by structure (cell function and the
 keys of its inputs, buffers passed through), 11,436 register inputs of the
 two synthesized netlists differ, and 34,339 against the routed 1.0 netlist.
@@ -62,9 +62,9 @@ the new cones of the address decode.
 What failed on the way
 ----------------------
 
-- Copying the whole fan-in cones of all changed endpoints gave 1,925 cells: the resynthesized read mux
-  shares no net with the 1.0 one, so all of it came new, and 1,836 gates of
-  the old one were removed as dead. Placed at the mean of what they connect
+- Copying the whole fan-in cones of all changed endpoints gave 1,925 cells:
+  the resynthesized read mux shares no net with the 1.0 one, so all of it
+  came new, and 1,836 gates of the old one were removed as dead. Placed at the mean of what they connect
   to, the new gates crowded the rule store's corner (x 140 to 180 um, y 140 to
   160 um). With 1.0's global-route guides read in, the incremental global
   route left an overflow of 27,584 and the detailed route 48,047 markers.
@@ -98,7 +98,7 @@ The layout
 ----------
 
 ``flow/eco_counter.tcl`` (stage 12_eco_counter) reads the 1.0 database,
-adds the patch, removes the 26 gates that it leaves dead, and places the new
+adds the patch, removes the five gates that it leaves dead, and places the new
 cells with every 1.0 cell locked: registers beside their siblings
 (``counter[4]`` for ``counter[5]``), gates at the mean of what they connect
 to or on a site that a removed gate left within 15 um. The new clock gate is

@@ -398,8 +398,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the functions")
     parser.add_argument("--patterns", type=int, default=65536, help="random patterns a net")
-    parser.add_argument("--hold", nargs="*", default=["scan_en", "test_mode"],
-                        help="input ports that the change leaves to the test logic")
     parser.add_argument("--output", required=True, help="patch, as Tcl lists")
     parser.add_argument("--report", required=True, help="summary of the patch")
     args = parser.parse_args()
@@ -610,14 +608,11 @@ def main():
 
     # Registers and clock gates keep their names; the ECO's gates and nets get new ones
     cell_names = {}
+    number = 0
     for inst in sorted(copied):
         if inst in added:
             cell_names[inst] = inst
         else:
-            cell_names[inst] = f"eco_counter_{len(cell_names) - len([a for a in added if a in cell_names]) + 1}"
-    number = 0
-    for inst in sorted(copied):
-        if inst not in added:
             number += 1
             cell_names[inst] = f"eco_counter_{number}"
     net_names = {}
