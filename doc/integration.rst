@@ -304,7 +304,7 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop in release_1_0 (virus) and eco_counter_1 (memory BIST)
+.. list-table:: Static IR drop in release_1_1
    :header-rows: 1
 
    * - power

@@ -11,8 +11,10 @@ for some traffic from short or malformed packets. It reaches the block as a
 functional ECO on the 1.0 database: the 1.0 sources, scripts and settings are
 unchanged, the RTL and bench changes stand as patches in eco/, and the stage
 12_eco_counter adds the change to the 1.0 final database (runs/eco_counter_1.rst).
-The release run of 1.1 is under way; the figures below come from the run
-that renewed the record of figures on the same layout.
+The layout was built from an empty build folder, the record of figures
+renewed on the same layout (commit 80f826c), and the release run on that
+commit ended in SIGNOFF PASS (30 passed) with every own check passing
+(run release_1_1). The release is tagged ``v1.1``.
 
 The ECO
 ~~~~~~~

@@ -49,4 +49,8 @@ release_1_0        whole release     +56.0       0      +6.6        3,414 / 0   
 eco_counter_1      12 ECO counter    +51.5       0      +7.6        0 on the    0      33,155
                    on 11_eco; the    +55.1              +6.6        changed
                    record renewed    sign-off           sign-off    nets
+release_1_1        whole release     +55.1       0      +6.6        0 on the    0      33,155
+                   run of the ECO    sign-off           sign-off    changed
+                   from an empty                                    nets
+                   build; PASS
 =================  ================  ==========  =====  ==========  ==========  =====  =================

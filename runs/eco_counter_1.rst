@@ -179,13 +179,12 @@ figure                 virus        memory BIST
 =====================  ===========  ===========
 power                  53.09 mW     53.71 mW
 of it, macros          26.67 mW     38.13 mW
-IR drop, VDD, 1.0 x    see below    1.41%
-VDD at 1.25 x (own)    see below    1.77% (11.1 mV)
-VSS at 1.25 x (own)    see below    1.39% (8.8 mV)
+IR drop, VDD, 1.0 x    1.29%        1.41%
+VDD at 1.25 x (own)    1.62%        1.77% (11.1 mV)
+VSS at 1.25 x (own)    1.23%        1.39% (8.8 mV)
 =====================  ===========  ===========
 
-The virus's IR drop on this layout comes from the release run
-(release_1_1).
+The virus's figures on this layout come from the release run (release_1_1).
 
 Both are within 3%, so the grid needs no change for MBIST. The worst VDD drop
 of both sits at engine 0's extract program, beside the notch.

@@ -22,10 +22,14 @@ Release 1.0 is **signed off** and tagged `v1.0` ([runs/release_1_0.rst](runs/rel
 Release 1.1 adds the read-only counter NO_MATCHES (0x0024) as a functional
 ECO on the 1.0 database ([runs/eco_counter_1.rst](runs/eco_counter_1.rst),
 [picture](runs/prs_eco.png) with the ECO's cells in red). Its layout was
-built from an empty build folder at commit f430ec3, and a sign-off run on the
-same layout renewed the record of figures (runs/signoff.csv, commit 80f826c).
-Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` on that clean
-checkout, is under way, so release 1.1 is **not yet signed off**.
+built in a clone with an empty build folder, the ECO's stages last at commit
+f430ec3, and a sign-off run on the same layout renewed the record of figures
+(runs/signoff.csv, commit 80f826c).
+Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` on that
+checkout at 80f826c, ended in `SIGNOFF PASS prs: 30 passed` with every own
+check passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1
+is **signed off** and tagged `v1.1`. `make handoff` built its hand-off files
+from the ECO's database.
 
 | target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
@@ -34,13 +38,13 @@ checkout, is under way, so release 1.1 is **not yet signed off**.
 | throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 |
 | die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same |
 | SLVT share | at most 32% of cells | 13.5% (13,527 cells) | 13.5% (13,450 of 99,660) |
-| static IR drop | 3% at 1.25 times the virus power | not yet measured on 1.1 (release run) | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| static IR drop | 3% at 1.25 times the virus power | 1.62% VDD, 1.23% VSS at 1.25 times the steady virus power of 53.1 mW; 1.29% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
 | IR drop under memory BIST | 3% at 1.25 times its power (the virus's limit) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW; 1.41% at 1.0 times ([eco_counter_1](runs/eco_counter_1.rst)) | not measured |
 | virus power against workload | at least 1.2 times | 1.258 (26.5 against 21.0 mW, own check) | 1.258 (26.4 against 21.0 mW) |
-| cells | about 86,000 planned, limit 100,000 | 85,964 synthesized, 99,987 placed | 85,736, 99,660, 1,428 hold buffers |
+| cells | about 86,000 planned, limit 100,000 | 85,964 synthesized, 99,987 placed, 1,429 of them hold buffers | 85,736, 99,660, 1,428 hold buffers |
 | ECO, frozen figures | goals in signoff/prs_eco.toml | 332 cells added, 5 removed, 0 moved or resized, 612 nets rerouted; M8 and M9 unchanged | (no ECO) |
-| clock tree | slew at most 60 ps | the 1.0 tree, with the new counter's gate and 3 leaf buffers beside its sibling's | latency 301 ps at SS, skew 30.5 ps, port skew 18.7 ps |
-| DRC, LVS | kit deck clean | not yet run on 1.1 (release run) | 0 markers on about 291 of 784 windows; LVS clean |
+| clock tree | slew at most 60 ps | latency 302 ps at SS, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps at SS, skew 30.5 ps, port skew 18.7 ps |
+| DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows of the release run; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
 | scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
 | coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors), on the patched RTL | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
 
@@ -105,9 +109,10 @@ does not settle:
   power scaled to the specification's 3.5 and 0.8 mW), so those paths and
   the IR figures are estimates.
 - The DRC deck runs on a sample of the die's windows, 157 of 784 in each run.
-  The release run and two more draws ([runs/drc_seeds_1.rst](runs/drc_seeds_1.rst))
-  found no marker on about 291 distinct windows. The rest of the die was
-  not checked by the deck.
+  On release 1.1 the release run's draw found no marker. On release 1.0 it
+  and two more draws ([runs/drc_seeds_1.rst](runs/drc_seeds_1.rst)) found
+  none on about 291 distinct windows. The rest of the die was not checked by
+  the deck.
 - Three mutants survive ([runs/mutants_1.rst](runs/mutants_1.rst)). Each
   changes a register but no port. A register assertion would need the bench
   to reach inside the design, which sign-off refuses.
