@@ -22,33 +22,11 @@ $(STAMP_DIR)/%.sha256: FORCE
 .PHONY: FORCE
 FORCE:
 
-# Release 1.1 ECO sources: the 1.0 sources with the patches in eco/ applied to
-# a copy, whose design file names the patched files
-ECO_BUILD = $(BUILD)/eco
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON = $(ECO_SRC)/design.json
-
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/checks.mk
 include flow/handoff.mk
-
-ECO_COPIED := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f model/*.py) design.json
-
-$(ECO_DESIGN_JSON): $(call stamp,eco_sources,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py)
-	rm -rf $(ECO_SRC) $(ECO_SRC).part
-	mkdir -p $(ECO_SRC).part
-	cp --parents $(ECO_COPIED) $(ECO_SRC).part/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC).part -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC).part/design.json
-	mv $(ECO_SRC).part $(ECO_SRC)
-
-.PHONY: eco_sources
-eco_sources: $(ECO_DESIGN_JSON)
 
 # Continuous integration (the README's test command)
 # The flow stops after placement. The placed netlist is proved equal to the
@@ -58,19 +36,14 @@ CI_BUILD = $(BUILD)/ci
 CI_DEF = $(FLOW_BUILD)/6_place.def
 CI_NETLIST = $(CI_BUILD)/prs_placed.v
 
-.PHONY: ci ci_model ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_floorplan
-ci: ci_model ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_floorplan
+.PHONY: ci ci_model ci_function ci_flow ci_equivalence ci_early ci_floorplan
+ci: ci_model ci_function ci_flow ci_equivalence ci_early ci_floorplan
 
-ci_model: eco_sources
+ci_model:
 	python3 -m unittest model/test_model.py
-	cd $(ECO_SRC) && python3 -m unittest model/test_model.py
 
 ci_function:
 	signoff run signoff/prs.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
-
-# The ECO's patched copy: the design and its bench, with the 1.0 limits
-ci_eco_function: eco_sources
-	signoff run signoff/prs_eco.toml --only lock,design,bench --out $(CI_BUILD)/eco_function
 
 ci_flow: place
 
@@ -91,26 +64,18 @@ ci_floorplan: $(CI_DEF) floorplan_check_bad_case
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
 # Sign-off and the project's own checks
-# make signoff signs off release 1.1, the ECO on the 1.0 database, with its own
-# configuration. make signoff_1_0 signs off the 1.0 database with the 1.0
-# configuration. A failure anywhere fails the target, but every check still
-# runs, so one run shows all that is open.
-SIGNOFF_CONFIG ?= signoff/prs_eco.toml
+# A failure anywhere fails the target, but every check still runs, so one
+# run shows all that is open.
+SIGNOFF_CONFIG ?= signoff/prs.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/prs
 SIGNOFF_ARGS ?=
-RELEASE_1_0 = FINAL_STAGE=11_eco SIGNOFF_CONFIG=signoff/prs.toml SIGNOFF_OUT=$(BUILD)/signoff/prs \
-	CHECKS_BUILD=$(BUILD)/checks SCAN_CHAINS=$(FLOW_BUILD)/prs_scan_chains_cts.json BENCH_JSON=design.json \
-	VIEWS_DIR=$(FLOW_BUILD)/views_1_0
 
-.PHONY: signoff signoff_1_0 own_checks
-signoff: eco_sources final_files views macro_views
+.PHONY: signoff own_checks
+signoff: final_files views macro_views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	exit $$status
-
-signoff_1_0:
-	$(MAKE) --no-print-directory signoff $(RELEASE_1_0)
 
 own_checks: final_files
 	$(MAKE) --no-print-directory scan_sim scan_sim_bad_case

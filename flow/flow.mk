@@ -7,8 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
-	FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) ECO_PARASITICS=$(ECO_PARASITICS) PNR_HOOKS=$(PNR_HOOKS) \
-	PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) ECO_PATCH=$(ECO_PATCH) SCAN_CHAINS_IN=$(FLOW_BUILD)/prs_scan_chains_cts.json SCAN_CHAINS_OUT=$(ECO_SCAN_CHAINS)
+	FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) ECO_PARASITICS=$(ECO_PARASITICS) PNR_HOOKS=$(PNR_HOOKS)
 FLOW_COMMON = flow/setup.tcl flow/settings/kit.tcl $(PNR_HOOKS)
 FLOW_TEXT = threads=$(THREADS) sdc=$(FLOW_SDC) platform=$(PLATFORM_DIR)
 
@@ -60,49 +59,6 @@ ECO_PARASITICS ?= $(BUILD)/signoff/prs/parasitics
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(call stamp,11_eco,flow/eco.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,11_eco,eco)
 
-# Release 1.1: the NO_MATCHES counter as a functional ECO on the 1.0 database.
-# The patch holds the logic of the resynthesized netlist that the routed
-# netlist lacks; the stage adds it, sweeps what it leaves dead, places and
-# routes only what changed, and splices the new flops into the chains.
-ECO_STAGE = 12_eco_counter
-ECO_ROUTED_NETLIST = $(ECO_BUILD)/patch/routed_1_0.v
-ECO_PATCH = $(ECO_BUILD)/patch/patch.tcl
-ECO_SCAN_CHAINS = $(FLOW_BUILD)/prs_scan_chains_eco.json
-ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_64x28.lef)
-ECO_LIBERTY = $(addprefix $(NLDM)/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-	asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
-	asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
-
-$(ECO_ROUTED_NETLIST): $(FLOW_BUILD)/11_eco.odb $(call stamp,eco_routed_netlist,scripts/def_netlist.tcl)
-	mkdir -p $(@D)
-	NETLIST_DEF=$(abspath $(FLOW_BUILD)/11_eco.def) NETLIST_OUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -no_init -exit scripts/def_netlist.tcl > $(@D)/def_netlist.log 2>&1 \
-		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
-
-$(ECO_PATCH): $(ECO_ROUTED_NETLIST) $(ECO_SYNTH_DIR)/prs.v $(call stamp,eco_patch,scripts/eco_patch.py)
-	@echo "eco: patch from $(ECO_SYNTH_DIR)/prs.v"
-	@$(PYTHON) scripts/eco_patch.py --routed $(ECO_ROUTED_NETLIST) --new $(ECO_SYNTH_DIR)/prs.v \
-		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --output $@.part --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 \
-		|| { tail -n 20 $(@D)/patch.log; exit 1; }
-	@head -n 6 $(@D)/patch.rpt
-	@mv $@.part $@
-
-$(FLOW_BUILD)/$(ECO_STAGE).odb: $(FLOW_BUILD)/11_eco.odb $(ECO_PATCH) $(call stamp,$(ECO_STAGE),flow/eco_counter.tcl \
-		flow/final_report.tcl flow/scan_chains.tcl flow/settings/finish.tcl flow/settings/eco.tcl $(PNR_ECO_HOOKS) \
-		$(FLOW_COMMON),$(FLOW_TEXT))
-	$(call flow_stage,$(ECO_STAGE),eco_counter)
-
-$(ECO_SCAN_CHAINS): $(FLOW_BUILD)/$(ECO_STAGE).odb ;
-
-# Sign-off's frozen table of the ECO, with the 1.0 cells that it removed
-.PHONY: eco_frozen
-eco_frozen: $(FLOW_BUILD)/$(ECO_STAGE).odb
-	$(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/$(ECO_STAGE)_removed.txt --output signoff/prs_eco.frozen.toml
-
-.PHONY: eco_counter
-eco_counter: $(FLOW_BUILD)/$(ECO_STAGE).odb $(FLOW_BUILD)/$(ECO_STAGE).gds
-
 # GDS of a routed stage: its DEF merged with the cells' layouts
 KLAYOUT ?= klayout
 STREAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -118,9 +74,8 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(call stamp,stream,flow/stream.py $(ST
 		> $(FLOW_BUILD)/logs/$*_stream.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/$*_stream.log; exit 1; }
 	@mv $@.part $@
 
-# Hand-off views of the final stage, with the functional constraints. The
-# final stage is release 1.1's; 11_eco is release 1.0's.
-FINAL_STAGE ?= $(ECO_STAGE)
+# Hand-off views of the final stage, with the functional constraints
+FINAL_STAGE ?= 11_eco
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_SDC ?= constraints/prs_func.sdc
 VIEW_ENV = $(FLOW_ENV) FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE)
@@ -187,7 +142,6 @@ floorplan_check: $(FLOW_BUILD)/6_place.odb
 		--floorplan-report $(FLOW_BUILD)/1_floorplan.rpt
 
 # The chains of the final layout, as the clock tree stage cut them again
-# and, in release 1.1, the ECO spliced the new flops in
 .PHONY: floorplan_check_final
 floorplan_check_final: final_files
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/$(FINAL_STAGE).def --chains $(SCAN_CHAINS) \
@@ -217,11 +171,3 @@ runs/prs_routed.png: flow/picture.tcl $(FLOW_BUILD)/11_eco.odb
 
 .PHONY: routed_picture
 routed_picture: runs/prs_routed.png
-
-# The ECO's layout with its new cells in red
-runs/prs_eco.png: scripts/eco_picture.py $(FLOW_BUILD)/$(ECO_STAGE).odb
-	$(PYTHON) scripts/eco_picture.py --def $(FLOW_BUILD)/$(ECO_STAGE).def --start $(FLOW_BUILD)/11_eco.def \
-		--lef $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_64x28.lef) --output $@
-
-.PHONY: eco_picture
-eco_picture: runs/prs_eco.png

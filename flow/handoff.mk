@@ -20,7 +20,7 @@ HANDOFF_DATABASE = $(call stamp,handoff_database,$(FINAL_BASE).odb)
 # Make is asked whether it would run a stage again, on a copy of the stamps
 # refreshed in the work folder, so that build/stamps is left as it is.
 HANDOFF_STAGES = 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts \
-	8_global_route 9_route 10_finish 11_eco $(ECO_STAGE)
+	8_global_route 9_route 10_finish 11_eco
 HANDOFF_STAMPS = $(HANDOFF_WORK)/stamps
 
 .PHONY: handoff_current
@@ -130,7 +130,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(SCAN_CHAINS) scripts/handoff_reports.py | hand
 	$(PYTHON) scripts/handoff_reports.py chains $(SCAN_CHAINS) --output $@
 
 # Manifest, written anew on every run so that it names the commit at hand
-HANDOFF_RELEASE ?= Release 1.1: the NO_MATCHES counter, a functional ECO (stage $(ECO_STAGE)) on the 1.0 database (stage 11_eco)
+HANDOFF_RELEASE ?= Release 1.2: the release 1.1 function on a new layout, with power and area recovered
 HANDOFF_FILES = prs.gds prs.lef prs.v $(HANDOFF_MODELS:%=lib/prs_%.lib) $(HANDOFF_CORNERS:%=spef/prs_%.spef) \
 	$(HANDOFF_MODES:%=sdc/prs_%.sdc) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_POWER) $(HANDOFF_IR)) \
 	timing_summary.txt scan_chains.txt

@@ -44,12 +44,13 @@ HEADS_OUT = 0x0014
 BEATS_DROPPED = 0x0018
 FRAMING_ERRORS = 0x001C
 PARSE_ERRORS = 0x0020
+NO_MATCHES = 0x0024
 START_BASE = 0x0100
 RULE_BASE = 0x1000
 EXTRACT_BASE = 0x2000
 
 BLOCK_ID_VALUE = 0x50525301
-COUNTER_ADDRESSES = (HEADS_IN, HEADS_OUT, BEATS_DROPPED, FRAMING_ERRORS, PARSE_ERRORS)
+COUNTER_ADDRESSES = (HEADS_IN, HEADS_OUT, BEATS_DROPPED, FRAMING_ERRORS, PARSE_ERRORS, NO_MATCHES)
 
 STATUS_IDLE = 1 << 0
 STATUS_PROGRAMS_LOST = 1 << 3
@@ -388,6 +389,8 @@ class Prs:
         self._count(HEADS_OUT)
         if vector.error != ACCEPT:
             self._count(PARSE_ERRORS)
+        if vector.error == NO_MATCH:
+            self._count(NO_MATCHES)
         return vector
 
     def beat(self, sop, port, in_len, data):

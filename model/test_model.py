@@ -163,7 +163,7 @@ class BlockTest(unittest.TestCase):
         self.assertEqual((vectors[0].mask, vectors[0].data), (0, 0))
         self.assertEqual((vectors[1].mask, vectors[1].containers[0]), (1, 0x3333))
         counters = [self.block.read(address)[1] for address in m.COUNTER_ADDRESSES]
-        self.assertEqual(counters, [2, 2, 1, 1, 1])
+        self.assertEqual(counters, [2, 2, 1, 1, 1, 0])
 
     def test_bank_and_start_taken_at_beat0(self):
         block = self.block
@@ -192,9 +192,31 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(block.write(m.HEADS_IN, 1), m.SLVERR)
         self.assertEqual(block.write(m.RULE_BASE + 0xC, 1), m.SLVERR)
         self.assertEqual(block.write(0x2400, 1), m.SLVERR)
-        self.assertEqual(block.read(0x0024), (m.SLVERR, 0))
+        self.assertEqual(block.read(0x0028), (m.SLVERR, 0))
         self.assertEqual(block.read(m.BLOCK_ID), (m.OKAY, 0x50525301))
         self.assertEqual(block.read(m.CONTROL), (m.OKAY, 0))
+
+    def test_no_match_counter(self):
+        # row 0 takes any key in state 0 only, so port 1 starting in state 1 finds no row
+        block = self.block
+        block.write(m.start_address(0, 1), m.start_entry(1, 0))
+        self.assertEqual(block.read(m.NO_MATCHES), (m.OKAY, 0))
+        vectors = self.beats((1, 0, 64, 0x11), (0, 0, 64, 0x11), (1, 1, 64, 0x11), (0, 1, 64, 0x11),
+                             (1, 1, 1, 0x11), (0, 1, 1, 0x11), (1, 1, 64, 0x11), (1, 1, 64, 0x11), (0, 1, 64, 0x11))
+        self.assertEqual([vector.error for vector in vectors],
+                         [m.ACCEPT, m.NO_MATCH, m.KEY_BEYOND_PACKET, m.FRAMING, m.NO_MATCH])
+        self.assertEqual(block.read(m.NO_MATCHES), (m.OKAY, 2))
+        self.assertEqual(block.read(m.PARSE_ERRORS), (m.OKAY, 4))
+
+        # read-only, cleared by a core reset, wraps at 2^32
+        self.assertEqual(block.write(m.NO_MATCHES, 0), m.SLVERR)
+        self.assertEqual(block.read(m.NO_MATCHES), (m.OKAY, 2))
+        block.reset_core()
+        self.assertEqual(block.read(m.NO_MATCHES), (m.OKAY, 0))
+        block.write(m.start_address(0, 1), m.start_entry(1, 0))
+        block.counters[m.NO_MATCHES] = 0xFFFFFFFF
+        self.beats((1, 1, 64, 0x11), (0, 1, 64, 0x11))
+        self.assertEqual(block.read(m.NO_MATCHES), (m.OKAY, 0))
 
     def test_programs_lost_after_bist(self):
         block = self.block

@@ -92,6 +92,7 @@ module prs
   logic                                count_beat_dropped;
   logic                                count_framing;
   logic                                count_parse_error;
+  logic                                count_no_match;
   logic                                core_idle;
   logic [1:0]                          bank_busy;
 
@@ -214,6 +215,7 @@ module prs
     .count_beat_dropped  (count_beat_dropped),
     .count_framing       (count_framing),
     .count_parse_error   (count_parse_error),
+    .count_no_match      (count_no_match),
     .core_idle           (core_idle),
     .bank_busy           (bank_busy),
     .mbist_hold          (mbist_hold),
@@ -487,6 +489,7 @@ module prs
     .running           (mbist_running),
     .count_head_out    (count_head_out),
     .count_parse_error (count_parse_error),
+    .count_no_match    (count_no_match),
     .bist_active       (bist_active),
     .bist_ce           (bist_ce),
     .bist_we           (bist_we),

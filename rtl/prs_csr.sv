@@ -45,6 +45,7 @@ module prs_csr #(
   input  logic                  count_beat_dropped,
   input  logic                  count_framing,
   input  logic                  count_parse_error,
+  input  logic                  count_no_match,
   input  logic                  core_idle,
   input  logic [1:0]            bank_busy,
   input  logic                  mbist_hold,
@@ -52,7 +53,7 @@ module prs_csr #(
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h50525301;
-  localparam int COUNTERS = 5;
+  localparam int COUNTERS = 6;
 
   localparam logic [2:0] PHASE_IDLE = 3'd0;
   localparam logic [2:0] PHASE_DECODE = 3'd1;
@@ -60,7 +61,8 @@ module prs_csr #(
   localparam logic [2:0] PHASE_PROGRAM = 3'd3;
   localparam logic [2:0] PHASE_RESPOND = 3'd4;
 
-  // Targets 0 to 8 are the registers at 0x0000 to 0x0020 in address order.
+  // Targets 0 to 8 are the registers at 0x0000 to 0x0020 in address order. NO_MATCHES at 0x0024 came with
+  // release 1.1 and takes the free code 14, so that the codes of the other targets stay as they were.
   localparam logic [3:0] TARGET_BLOCK_ID = 4'd0;
   localparam logic [3:0] TARGET_CONTROL = 4'd1;
   localparam logic [3:0] TARGET_STATUS = 4'd2;
@@ -75,6 +77,7 @@ module prs_csr #(
   localparam logic [3:0] TARGET_RULE_STATE = 4'd11;
   localparam logic [3:0] TARGET_RULE_ACTION = 4'd12;
   localparam logic [3:0] TARGET_EXTRACT = 4'd13;
+  localparam logic [3:0] TARGET_NO_MATCHES = 4'd14;
 
   logic [1:0]            down_count;
   logic [2:0]            phase;
@@ -135,6 +138,9 @@ module prs_csr #(
     if (access_addr[15:6] == 10'd0 && access_addr[5:2] <= 4'd8) begin
       target = access_addr[5:2];
     end
+    else if (access_addr[15:2] == 14'h0009) begin
+      target = TARGET_NO_MATCHES;
+    end
     else if (access_addr[15:7] == 9'h002) begin
       target = TARGET_START;
     end
@@ -151,7 +157,8 @@ module prs_csr #(
 
   assign read_only = (target == TARGET_BLOCK_ID)
                    | (target == TARGET_ENGINES)
-                   | (target >= TARGET_HEADS_IN && target <= TARGET_PARSE_ERRORS);
+                   | (target >= TARGET_HEADS_IN && target <= TARGET_PARSE_ERRORS)
+                   | (target == TARGET_NO_MATCHES);
   assign decode_error = target_error | (access_write & read_only) | (access_addr[1:0] != 2'd0);
 
   // request sequence
@@ -303,7 +310,7 @@ module prs_csr #(
       events <= '0;
     end
     else begin
-      events <= {count_parse_error, count_framing, count_beat_dropped, count_head_out, count_head_in};
+      events <= {count_no_match, count_parse_error, count_framing, count_beat_dropped, count_head_out, count_head_in};
     end
   end
 
@@ -403,6 +410,7 @@ module prs_csr #(
       TARGET_BEATS_DROPPED: read_data = counters[2];
       TARGET_FRAMING: read_data = counters[3];
       TARGET_PARSE_ERRORS: read_data = counters[4];
+      TARGET_NO_MATCHES: read_data = counters[5];
       TARGET_START: read_data = {19'd0, start_selected[10:6], 2'd0, start_selected[5:0]};
       TARGET_RULE_KEY: read_data = rule_read_data[31:0];
       TARGET_RULE_STATE: begin

@@ -40,6 +40,7 @@ module prs_out_fifo
   input  logic                          running,
   output logic                          count_head_out,
   output logic                          count_parse_error,
+  output logic                          count_no_match,
 
   // memory BIST
   input  logic                          bist_active,
@@ -207,10 +208,12 @@ module prs_out_fifo
     if (!rst_n) begin
       count_head_out <= 1'b0;
       count_parse_error <= 1'b0;
+      count_no_match <= 1'b0;
     end
     else begin
       count_head_out <= out_valid && out_ready;
       count_parse_error <= out_valid && out_ready && out_error != ENDING_ACCEPT;
+      count_no_match <= out_valid && out_ready && out_error == ENDING_NO_MATCH;
     end
   end
 

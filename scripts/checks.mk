@@ -1,7 +1,7 @@
 # Project checks beside sign-off (the simulator runs are in tools/checks.mk,
 # which is included after this file)
 
-CHECKS_BUILD ?= $(BUILD)/eco/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -79,7 +79,7 @@ $(FINAL_NETLIST): $(FINAL_DEF) $(call stamp,def_netlist,scripts/def_netlist.tcl)
 		|| { tail -n 20 $(@D)/def_netlist.log; exit 1; }
 
 # Scan shift through the chains of the final layout
-SCAN_CHAINS ?= $(ECO_SCAN_CHAINS)
+SCAN_CHAINS ?= $(FLOW_BUILD)/prs_scan_chains_cts.json
 SCAN_DIR = $(CHECKS_BUILD)/scan
 
 $(SCAN_DIR)/plusargs.txt: $(SCAN_CHAINS) $(call stamp,scan_chains,scripts/scan_chains.py)

@@ -4,9 +4,13 @@ design = "design.json"
 patience = 3
 
 # Folders of the netlist and the layout; a run on a saved copy sets them by -D.
+# The power run is the virus unless -D names another run and its window.
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/flow"
+power_run = "test=virus"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
 
 [files]
 synth = "$synth_dir/prs.v"
@@ -102,9 +106,9 @@ model = ["sim/fakeram7_64x28.sv"]
 lib = { slow = "build/macro_views/fakeram7_64x28.lib", typical = "build/macro_views/fakeram7_64x28.lib", fast = "build/macro_views/fakeram7_64x28.lib" }
 
 [power]
-workload = "test=virus"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -30,7 +30,7 @@ package prs_tb_pkg;
   // register kinds
   typedef enum int {
     REG_UNMAPPED, REG_BLOCK_ID, REG_CONTROL, REG_STATUS, REG_ENGINES,
-    REG_HEADS_IN, REG_HEADS_OUT, REG_BEATS_DROPPED, REG_FRAMING_ERRORS, REG_PARSE_ERRORS,
+    REG_HEADS_IN, REG_HEADS_OUT, REG_BEATS_DROPPED, REG_FRAMING_ERRORS, REG_PARSE_ERRORS, REG_NO_MATCHES,
     REG_START, REG_RULE_KEY, REG_RULE_STATE, REG_RULE_ACTION, REG_EXTRACT
   } reg_kind_t;
 
@@ -75,6 +75,7 @@ package prs_tb_pkg;
       16'h0018: return REG_BEATS_DROPPED;
       16'h001C: return REG_FRAMING_ERRORS;
       16'h0020: return REG_PARSE_ERRORS;
+      16'h0024: return REG_NO_MATCHES;
       default: ;
     endcase
     if (address >= 16'h0100 && address < 16'h0180) begin

@@ -57,48 +57,37 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
     make synth           # netlist at SS
     make place           # floorplan, grid, scan, placement (build/flow)
-    make eco views       # clock tree, routing, GDS, the 1.0 timing ECO (11_eco), views
-    make eco_counter     # release 1.1: the NO_MATCHES counter as an ECO on 11_eco (12_eco_counter)
-    make signoff         # all of the above, the sign-off command and the own checks, on release 1.1
-    make signoff_1_0     # the same on the 1.0 database with the 1.0 configuration
+    make eco views       # clock tree, routing, GDS, the timing ECO (11_eco), views
+    make signoff         # all of the above, the sign-off command and the own checks
     make ir_mbist        # power and IR of the memory BIST run, and its IR map at 1.25 times
     make handoff         # the chip's files in build/handoff, after a passing sign-off
 
 Make `build/` a link to a scratch folder before the first build. A build from
-an empty folder to the routed GDS of 1.0 takes about 15 minutes on four
-threads, and the ECO about ten more. A whole sign-off run takes about two
-hours, and `make handoff` about five minutes. Each stage depends on a content
-stamp of its scripts and settings (build/stamps), so a new checkout over an
-old build folder redoes only what changed. `make signoff
-SIGNOFF_ARGS=--record` renews runs/signoff.csv. A release run
-(`SIGNOFF_ARGS=--release`) compares its figures with that record and cannot
-write it.
+an empty folder to the routed GDS takes about 15 minutes on four threads. A
+whole sign-off run takes about two hours, and `make handoff` about five
+minutes. Each stage depends on a content stamp of its scripts and settings
+(build/stamps), so a new checkout over an old build folder redoes only what
+changed. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. A
+release run (`SIGNOFF_ARGS=--release`) compares its figures with that record
+and cannot write it.
 
-Release 1.1 is made the way an ECO is: the 1.0 RTL, bench, scripts and
-settings stay as they are, so `make` still builds the 1.0 database, and
-`git checkout v1.0 && make signoff` signs it off. The RTL change
-(eco/rtl.patch) and the bench and model change (eco/bench.patch) are applied
-to a copy in build/eco/src. The patched RTL is synthesized with the 1.0
-settings, and `scripts/eco_patch.py` finds the logic that the routed 1.0
-netlist lacks. The stage `flow/eco_counter.tcl` adds it to the 1.0 final
-database, places and routes only what changed, and splices the new flops
-into the scan chains. Its sign-off configuration, signoff/prs_eco.toml,
-includes the same locked limits and a frozen table
-(signoff/prs_eco.frozen.toml, written by `make eco_frozen`) whose start is
-the 1.0 final database.
+The NO_MATCHES counter of release 1.1 is now part of rtl/, tb/ and model/.
+Earlier releases are rebuilt from their tags in a clone of their own, with
+an empty build folder:
+
+    git checkout v1.0 && make signoff     # release 1.0, stage 11_eco, signoff/prs.toml
+    git checkout v1.1 && make signoff     # release 1.1, the counter as an ECO on 11_eco
+                                          # (stage 12_eco_counter, signoff/prs_eco.toml)
 
 ## Test command
 
     make ci
 
-It runs the model's own tests on the 1.0 and the patched copy, `signoff run
-signoff/prs.toml --only lock,design,bench,coverage,mutants`, `signoff run
-signoff/prs_eco.toml --only lock,design,bench` on the patched copy, the flow
-through placement, the equivalence of the placed netlist with the RTL,
-`signoff run --early` on the placed layout, and the floorplan and scan
-target check (which must fail its bad case). `.ci/run` installs what is
-missing and calls it. It passed in 22 minutes from an empty build folder on commit f430ec3, at
-low priority beside two sign-off runs.
+It runs the model's own tests, `signoff run signoff/prs.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement, the
+equivalence of the placed netlist with the RTL, `signoff run --early` on the
+placed layout, and the floorplan and scan target check (which must fail its
+bad case). `.ci/run` installs what is missing and calls it.
 
 ## Open items
 
