@@ -2,7 +2,7 @@
 
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS)
 MACRO_MODELS = -v sim/fakeram7_64x256.sv -v sim/fakeram7_64x28.sv
-BENCH_JSON ?= $(ECO_DESIGN_JSON)
+BENCH_JSON ?= design.json
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))' 2>/dev/null)
 
 # Run a simulation, keep its log and fail with the simulator

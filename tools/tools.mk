@@ -3,7 +3,6 @@
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
-PNR_ECO_HOOKS = tools/pnr_eco_hooks.tcl
 SIM = poppy sim
 EQ = eqcheck
 
@@ -60,19 +59,8 @@ endef
 $(BUILD)/synth/prs.v: $(call stamp,synth,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 	$(call synthesize,$(BUILD)/synth)
 
-# The ECO's netlist: the patched copy of the RTL, with the same settings. It
-# follows the 1.0 sources and the RTL patches, not the bench's.
-ECO_SYNTH_DIR = $(BUILD)/eco/synth
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_SYNTH_DIR)/prs.v: SYNTH_RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/prs.v: $(call stamp,eco_synth,$(RTL_FILES) $(wildcard eco/rtl*.patch) $(wildcard constraints/*.sdc) \
-		tools/synth.tcl,$(SYNTH_SETTINGS)) | $(ECO_DESIGN_JSON)
-	$(call synthesize,$(ECO_SYNTH_DIR))
-
-.PHONY: synth synth-trial eco_synth
+.PHONY: synth synth-trial
 synth: $(BUILD)/synth/prs.v
-eco_synth: $(ECO_SYNTH_DIR)/prs.v
 
 synth-trial:
 	$(MAKE) --no-print-directory synth-engines ENGINES=4 TRIAL_DIR=$(BUILD)/synth/engines4
