@@ -528,9 +528,29 @@ foreach inst [$block getInsts] {
         odb::dbNet_destroy $output
     }
 }
+# Buffer removal at placement can take a chain's output buffer away and
+# leave the port on the last register's net. A new buffer then takes its
+# place, and the old net keeps its other loads under a name of its own.
+proc scan_out_buffer {block chain} {
+    set buffer [$block findInst "scan_out_buffer_${chain}"]
+    if {$buffer ne "NULL"} {
+        return $buffer
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set link_net [$port getNet]
+    $link_net rename "scan_out_link_${chain}"
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [$::db findMaster $::scan_out_buffer] "scan_out_buffer_${chain}"]
+    [$buffer findITerm A] connect $link_net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setPlacementStatus PLACED
+    puts "scan: chain $chain lost its output buffer in placement, a new one drives the port"
+    return $buffer
+}
 set repeaters_removed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    incr repeaters_removed [cut_link [[$block findInst "scan_out_buffer_${chain}"] findITerm A]]
+    incr repeaters_removed [cut_link [[scan_out_buffer $block $chain] findITerm A]]
 }
 set leaf_band [expr {round($scan_leaf_band_height * $dbu)}]
 set flop_band [expr {round($scan_band_height * $dbu)}]
