@@ -12,3 +12,11 @@ proc tool_tree_options {} {
 proc tool_hold_options {} {
     return [list -hold_missed_only]
 }
+
+# Its placement and setup repair give slack beyond the margin to area and
+# power. Without this they spend it on speed: 1,600 more cells, 190 um2 and
+# 0.6 mW of the virus window's power, for 10 ps of setup slack that no path
+# needed.
+proc tool_sizing_options {} {
+    set_opt_config -spend_slack 1
+}
