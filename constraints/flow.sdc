@@ -18,6 +18,13 @@ create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [
 create_clock -name tck -period 20000 [get_ports tck]
 source [file join $constraints_dir margins.sdc]
 
+# Sign-off's extraction has read the clk_cfg tree up to 10 ps later at FF
+# than the layout's own, which took 2 ps off the hold of core-to-cfg paths
+# that the layout had met with 8 ps. The layout keeps 12 ps more hold on
+# the paths between the two clocks.
+set_clock_uncertainty -hold 40 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 40 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
 # Interfaces
 source [file join $constraints_dir ports.sdc]
 source [file join $constraints_dir jtag.sdc]

@@ -385,6 +385,47 @@ foreach pair $sram_gates {
     }
 }
 
+# Head input buffers
+# The head input's registers take the ports through the port buffers alone,
+# and their budget counts from the mean clock arrival with 0 ps outside. The
+# 5% OCV on the whole insertion then leaves these paths some 40 ps of hold
+# to find at FF, of which a plain buffer gives half, and hold repair added
+# two or three buffers a port. They have over 300 ps of setup slack, so the
+# port's own buffer becomes a delay cell.
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $input_delay_ports [$bterm getName]]} {
+        continue
+    }
+    set registered 0
+    set front [list [$bterm getNet]]
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    lappend next [net_of $inst Y]
+                } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    set registered 1
+                }
+            }
+        }
+        set front $next
+    }
+    set port_buffer_inst [[first_load [$bterm getNet]] getInst]
+    if {$registered && [string match BUF* [[$port_buffer_inst getMaster] getName]]} {
+        $port_buffer_inst swapMaster [$db findMaster $input_port_buffer]
+        set_dont_touch [$port_buffer_inst getName]
+        incr input_buffers
+    }
+}
+puts "clock tree: $input_buffers input port buffers are $input_port_buffer"
+
 # clk_cfg balanced to clk_core at the crossing flops
 # The cfg tree is small and comes out about 100 ps ahead of the core tree.
 # Delay buffers at its root take up the gap, so that the paths between the

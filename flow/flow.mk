@@ -59,6 +59,12 @@ ECO_PARASITICS ?= $(BUILD)/signoff/prs/parasitics
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/10_finish.odb $(call stamp,11_eco,flow/eco.tcl flow/final_report.tcl flow/settings/finish.tcl $(FLOW_COMMON),$(FLOW_TEXT))
 	$(call flow_stage,11_eco,eco)
 
+# Power recovery on the routed block: cells with slack go to a slower and
+# less leaky threshold voltage, with no change to the wires
+$(FLOW_BUILD)/12_recover.odb: $(FLOW_BUILD)/11_eco.odb $(call stamp,12_recover,flow/recover.tcl flow/settings/recover.tcl \
+		flow/final_report.tcl flow/clock_report.tcl $(FLOW_COMMON),$(FLOW_TEXT))
+	$(call flow_stage,12_recover,recover)
+
 # GDS of a routed stage: its DEF merged with the cells' layouts
 KLAYOUT ?= klayout
 STREAM_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -75,7 +81,7 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb $(call stamp,stream,flow/stream.py $(ST
 	@mv $@.part $@
 
 # Hand-off views of the final stage, with the functional constraints
-FINAL_STAGE ?= 11_eco
+FINAL_STAGE ?= 12_recover
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_SDC ?= constraints/prs_func.sdc
 VIEW_ENV = $(FLOW_ENV) FLOW_SDC=$(VIEW_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(FINAL_STAGE)
@@ -112,7 +118,7 @@ $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb ;
 .PHONY: final_files
 final_files: $(addprefix $(FLOW_BUILD)/$(FINAL_STAGE).,def gds spef)
 
-.PHONY: floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish eco
+.PHONY: floorplan power_grid scan_swap global_place scan_stitch place cts global_route route finish eco recover
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 power_grid: $(FLOW_BUILD)/2_power_grid.odb
 scan_swap: $(FLOW_BUILD)/3_scan_swap.odb
@@ -124,6 +130,7 @@ global_route: $(FLOW_BUILD)/8_global_route.odb
 route: $(FLOW_BUILD)/9_route.odb
 finish: $(FLOW_BUILD)/10_finish.odb $(FLOW_BUILD)/10_finish.gds
 eco: $(FLOW_BUILD)/11_eco.odb $(FLOW_BUILD)/11_eco.gds
+recover: $(FLOW_BUILD)/12_recover.odb $(FLOW_BUILD)/12_recover.gds
 
 # Supply feed points under the bumps, for the IR drop analysis
 signoff/prs.sources.toml: scripts/power_sources.py flow/settings/power_grid.tcl $(FLOW_BUILD)/2_power_grid.odb
@@ -164,8 +171,8 @@ runs/prs_placed.png: flow/picture.tcl $(FLOW_BUILD)/6_place.odb
 placed_picture: runs/prs_placed.png
 
 # Picture of the routed design
-runs/prs_routed.png: flow/picture.tcl $(FLOW_BUILD)/11_eco.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_BUILD)/11_eco.def) PICTURE_PNG=$(abspath $@) \
+runs/prs_routed.png: flow/picture.tcl $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FLOW_BUILD)/$(FINAL_STAGE).def) PICTURE_PNG=$(abspath $@) \
 		PICTURE_WIDTH=480 PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 		> $(FLOW_BUILD)/logs/picture_routed.log 2>&1
 

@@ -20,7 +20,7 @@ HANDOFF_DATABASE = $(call stamp,handoff_database,$(FINAL_BASE).odb)
 # Make is asked whether it would run a stage again, on a copy of the stamps
 # refreshed in the work folder, so that build/stamps is left as it is.
 HANDOFF_STAGES = 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_cts \
-	8_global_route 9_route 10_finish 11_eco
+	8_global_route 9_route 10_finish 11_eco 12_recover
 HANDOFF_STAMPS = $(HANDOFF_WORK)/stamps
 
 .PHONY: handoff_current

@@ -103,6 +103,9 @@ proc setup_analysis {} {
     set_layer_rc -layer M9 -resistance $::m9_resistance
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use
+    if {[info commands tool_sizing_options] ne ""} {
+        tool_sizing_options
+    }
 }
 
 proc connect_supplies {} {

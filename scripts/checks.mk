@@ -99,6 +99,17 @@ power_ratio: $(POWER_DIR)/virus.vcd $(POWER_DIR)/workload.vcd scripts/power_rati
 		--virus $(POWER_DIR)/virus.vcd --workload $(POWER_DIR)/workload.vcd \
 		--output $(POWER_DIR)/report --threads $(THREADS)
 
+# Power and area by kind of cell and by unit, in both windows
+BREAKDOWN_DIR = $(CHECKS_BUILD)/power_breakdown
+BREAKDOWN_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef)
+
+.PHONY: power_breakdown
+power_breakdown: $(POWER_DIR)/virus.vcd $(POWER_DIR)/workload.vcd $(MACRO_VIEWS) scripts/power_breakdown.py
+	$(PYTHON) scripts/power_breakdown.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
+		--vcd virus=$(POWER_DIR)/virus.vcd workload=$(POWER_DIR)/workload.vcd --lef $(BREAKDOWN_LEFS) \
+		--macro-views $(MACRO_VIEWS) --kit $(PLATFORM_DIR)/lib/NLDM --output $(BREAKDOWN_DIR) --threads $(THREADS)
+
 # Hold buffers of the final stage, by the kind of path that they delay
 HOLD_REPORT = $(CHECKS_BUILD)/hold_buffers.txt
 

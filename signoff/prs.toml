@@ -14,8 +14,8 @@ power_to = "window_end_ns"
 
 [files]
 synth = "$synth_dir/prs.v"
-def = "$layout_dir/11_eco.def"
-gds = "$layout_dir/11_eco.gds"
+def = "$layout_dir/12_recover.def"
+gds = "$layout_dir/12_recover.gds"
 
 [[mode]]
 name = "func"
@@ -137,3 +137,16 @@ reason = "the fail bits are final one cycle before done rises and are captured o
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset of the TAP alone; TMS is held high while it is released, so the TAP stays in Test-Logic-Reset whichever tck edge first sees the release"
+
+# Release 1.2 recovers power and area on a new layout. Release 1.1 drew
+# 53.09 mW in the virus window at SS, 26.4 mW of it in standard cells and
+# 26.7 mW in the macros. Standard cells are to draw 8% less (24.3 mW), so
+# with the macros' share unchanged the block draws at most 51.0 mW.
+[[goal]]
+figure = "power_mw"
+max = 51.0
+
+# Release 1.1 placed 17,242.7 um2 of cells; 1.2 is to need at most 17,000
+[[goal]]
+figure = "cell_area_um2"
+max = 17000.0
