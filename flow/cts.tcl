@@ -569,29 +569,34 @@ foreach inst [$block getInsts] {
         odb::dbNet_destroy $output
     }
 }
-# Buffer removal at placement can take a chain's output buffer away and
-# leave the port on the last register's net. A new buffer then takes its
-# place, and the old net keeps its other loads under a name of its own.
+# The port buffer of each chain is found from the port. Placement repair can
+# take it away, or give it loads of the logic, so that it drives more than
+# the port. The port then gets a new buffer of its own, and the old net
+# keeps its other loads under a name of its own.
 proc scan_out_buffer {block chain} {
-    set buffer [$block findInst "scan_out_buffer_${chain}"]
-    if {$buffer ne "NULL"} {
-        return $buffer
-    }
     set port [$block findBTerm "scan_out\[$chain\]"]
     set link_net [$port getNet]
+    set driver [$link_net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$link_net getITerms]] == 1
+            && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [$driver getInst]
+    }
     $link_net rename "scan_out_link_${chain}"
     set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     $port connect $port_net
-    set buffer [odb::dbInst_create $block [$::db findMaster $::scan_out_buffer] "scan_out_buffer_${chain}"]
+    set buffer [odb::dbInst_create $block [$::db findMaster $::scan_out_buffer] "scan_out_port_buffer_${chain}"]
     [$buffer findITerm A] connect $link_net
     [$buffer findITerm Y] connect $port_net
     $buffer setPlacementStatus PLACED
-    puts "scan: chain $chain lost its output buffer in placement, a new one drives the port"
+    puts "scan: chain $chain lost its own output buffer in placement, a new one drives the port"
     return $buffer
 }
 set repeaters_removed 0
+set out_buffers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    incr repeaters_removed [cut_link [[scan_out_buffer $block $chain] findITerm A]]
+    set buffer [scan_out_buffer $block $chain]
+    lappend out_buffers $buffer
+    incr repeaters_removed [cut_link [$buffer findITerm A]]
 }
 set leaf_band [expr {round($scan_leaf_band_height * $dbu)}]
 set flop_band [expr {round($scan_band_height * $dbu)}]
@@ -629,7 +634,7 @@ set chain 0
 foreach members [balanced_chains $ordered $scan_chains] {
     set members [keep_synchronizer_off_end $members $sync_first_stage]
     lassign [stitch_chain $block $chain $members [lindex $chain_inputs $chain]] last_net last_inst cells wire
-    set buffer [$block findInst "scan_out_buffer_${chain}"]
+    set buffer [lindex $out_buffers $chain]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $last_net
     lassign [scan_location $last_inst] x y
