@@ -97,6 +97,81 @@ clock_tree_synthesis \
     {*}$tree_options
 report_cts
 
+# Stray sinks
+# The builder leaves some registers 40 to 70 um from their leaf buffer. Their
+# leaf wire routes on the low layers, so after routing they came out up to
+# 27 ps after the mean arrival, where the estimate on the clock layer had
+# shown nothing. Each register farther than the limit moves to the nearest
+# leaf of the same clock source, which then drives at most a few more sinks.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [net_of $inst A]
+    }
+    error "clock source of [$net getName] not found"
+}
+proc leaf_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^(SDF|DFF)} [$master getName]]}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+            || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[leaf_register $iterm]} {
+            dict lappend leaves [clock_source $net] [list $net [location [$driver getInst]]]
+            break
+        }
+    }
+}
+set moved_sinks 0
+set added {}
+dict for {source nets} $leaves {
+    foreach leaf $nets {
+        lassign $leaf net driver_location
+        lassign $driver_location driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![leaf_register $iterm]} {
+                continue
+            }
+            lassign [location [$iterm getInst]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $stray_sink_distance} {
+                continue
+            }
+            set best NULL
+            foreach other $nets {
+                lassign $other other_net other_location
+                lassign $other_location other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                set taken [expr {[dict exists $added $other_net] ? [dict get $added $other_net] : 0}]
+                if {$other_net ne $net && $other_distance < $distance && $taken < $stray_sink_added} {
+                    set best $other_net
+                    set distance $other_distance
+                }
+            }
+            if {$best ne "NULL"} {
+                $iterm disconnect
+                $iterm connect $best
+                dict incr added $best
+                incr moved_sinks
+            }
+        }
+    }
+}
+puts "clock tree: $moved_sinks registers moved to a nearer leaf"
+
 # Trunk nets, which reach no register, macro or gate, get the double rule
 lassign [split $clock_layers -] rule_low rule_high
 set rule_layers $rule_low:$rule_high

@@ -15,6 +15,11 @@ set clock_max_slew 70
 # the tree aims at 20 for a routed spread under 30.
 set clock_max_skew 20
 
+# Registers farther than this from their leaf buffer (um) move to a nearer
+# leaf of the same source, which takes at most this many more
+set stray_sink_distance 25
+set stray_sink_added 3
+
 # Gated clocks of up to ten sinks get a buffer of their own
 set small_gated_clock 10
 set clock_gate_buffer BUFx4_ASAP7_75t_L
