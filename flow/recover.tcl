@@ -195,6 +195,11 @@ proc settle {swapped} {
     return [dict size $swapped]
 }
 
+# A block that starts under a margin keeps what it has there, so that the
+# swaps are still judged against it
+lassign [block_slacks] setup_start hold_start
+set recovery_setup_margin [expr {min($recovery_setup_margin, $setup_start)}]
+set recovery_hold_margin [expr {min($recovery_hold_margin, $hold_start)}]
 show_state "before"
 foreach {from vt} {SL L L R} {
     set candidates {}
