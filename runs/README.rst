@@ -53,4 +53,7 @@ release_1_1        whole release     +55.1       0      +6.6        0 on the    
                    run of the ECO    sign-off           sign-off    changed
                    from an empty                                    nets
                    build; PASS
+power_1            12 recovery on    +50.0       0      +8.1        3,187 / 0   0      33,007
+                   the new layout;   +47.5              +4.6
+                   record renewed    sign-off           sign-off
 =================  ================  ==========  =====  ==========  ==========  =====  =================
