@@ -20,33 +20,40 @@ interface [doc/interface.rst](doc/interface.rst), the integration notes
 
 Release 1.0 is **signed off** and tagged `v1.0` ([runs/release_1_0.rst](runs/release_1_0.rst)).
 Release 1.1 adds the read-only counter NO_MATCHES (0x0024) as a functional
-ECO on the 1.0 database ([runs/eco_counter_1.rst](runs/eco_counter_1.rst),
-[picture](runs/prs_eco.png) with the ECO's cells in red). Its layout was
-built in a clone with an empty build folder, the ECO's stages last at commit
-f430ec3, and a sign-off run on the same layout renewed the record of figures
-(runs/signoff.csv, commit 80f826c).
-Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` on that
-checkout at 80f826c, ended in `SIGNOFF PASS prs: 30 passed` with every own
-check passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1
-is **signed off** and tagged `v1.1`. `make handoff` built its hand-off files
-from the ECO's database.
+ECO on the 1.0 database ([runs/eco_counter_1.rst](runs/eco_counter_1.rst)).
+Its release run ended in `SIGNOFF PASS prs: 30 passed` with every own check
+passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1 is
+**signed off** and tagged `v1.1`. It remains the signed-off release.
 
-| target | limit | release 1.1 | release 1.0 |
-|---|---|---|---|
-| setup, func/shift/mbist at SS, TT, FF | met | +55.1 ps at SS (func, mbist), +675.1 ps (shift), +141.9 ps TT, +161.6 ps FF | +56.0, +679.7, +141.9, +161.6 ps |
-| hold, every mode and corner | met | +6.6 ps at FF, +16.8 ps TT, +28.1 ps SS | the same |
-| throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 |
-| die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same |
-| SLVT share | at most 32% of cells | 13.5% (13,527 cells) | 13.5% (13,450 of 99,660) |
-| static IR drop | 3% at 1.25 times the virus power | 1.62% VDD, 1.23% VSS at 1.25 times the steady virus power of 53.1 mW; 1.29% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
-| IR drop under memory BIST | 3% at 1.25 times its power (the virus's limit) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW; 1.41% at 1.0 times ([eco_counter_1](runs/eco_counter_1.rst)) | not measured |
-| virus power against workload | at least 1.2 times | 1.258 (26.5 against 21.0 mW, own check) | 1.258 (26.4 against 21.0 mW) |
-| cells | about 86,000 planned, limit 100,000 | 85,964 synthesized, 99,987 placed, 1,429 of them hold buffers | 85,736, 99,660, 1,428 hold buffers |
-| ECO, frozen figures | goals in signoff/prs_eco.toml | 332 cells added, 5 removed, 0 moved or resized, 612 nets rerouted; M8 and M9 unchanged | (no ECO) |
-| clock tree | slew at most 60 ps | latency 302 ps at SS, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps at SS, skew 30.5 ps, port skew 18.7 ps |
-| DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows of the release run; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
-| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
-| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors), on the patched RTL | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
+Release 1.2 lays the block out again from the RTL, with the counter now in
+rtl/, and recovers power and area ([runs/power_1.rst](runs/power_1.rst)). It
+is **not signed off**: its cell area misses the goal of 17,000 um2, and three
+more of its targets stand open (below). The figures of the 1.2 column come
+from sign-off's record run on the layout built at commit 2afff81 (commit
+3f5cef7 holds the record), from `make ir_mbist` and from our own checks on
+that layout. The release run from an empty build folder had not ended when
+this was written.
+
+| target | limit | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| setup, func/shift/mbist at SS, TT, FF | met | +47.5 ps at SS (func, mbist), +735.5 ps (shift), +144.8 ps TT, +167.2 ps FF | +55.1, +675.1, +141.9, +161.6 ps | +56.0, +679.7, +141.9, +161.6 ps |
+| hold, every mode and corner | met; 1.2 keeps +5 ps at FF | +4.6 ps at FF (open), +15.0 ps TT, +23.5 ps SS | +6.6, +16.8, +28.1 ps | the same as 1.1 |
+| throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 | 450.0 |
+| die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same | the same |
+| SLVT share | at most 32% of cells; 1.2 aims at 5% | 3.5% (3,419 of 98,413 cells) | 13.5% (13,527) | 13.5% (13,450 of 99,660) |
+| power, virus window at SS | 1.2 goal: at most 51.0 mW | 50.90 mW, 24.29 mW of it standard cells | 53.09 mW, 26.4 mW | 53.06 mW, 26.4 mW |
+| standard cells, workload window | 1.2 aims at 19.3 mW | 19.28 mW (own check) | 21.0 mW | 21.0 mW |
+| virus power against workload | at least 1.2 times | 1.258 (own check) | 1.258 | 1.258 |
+| static IR drop | 3% at 1.25 times the virus power | not yet run on 1.2 | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| IR drop under memory BIST | 3% at 1.25 times its power | 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW; 1.40% at 1.0 times (`make ir_mbist` on the same layout) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW | not measured |
+| cells | limit 100,000; 1.2 aims at 98,500 placed | 85,964 synthesized, 98,413 placed | 85,964, 99,987 | 85,736, 99,660 |
+| cell area | 1.2 goal: at most 17,000 um2 | 17,095.1 um2 (open) | 17,242.7 um2 | 17,205.8 um2 |
+| hold buffers | 1.2 aims at 300, and 100 on input ports | 679, 244 on input ports (open) | 1,429, 1,282 on input ports | 1,428 |
+| clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 327 ps at SS, skew 34.3 ps (open), slew 40.8 ps, port skew 18.8 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps, skew 30.5 ps, port skew 18.7 ps |
+| hand-off abstract | as release 1.1 | abstract LEF, pins and macro places equal to 1.1's | the same as 1.0 | first release |
+| DRC, LVS | kit deck clean | not yet run on 1.2 | 0 markers on the 157 sampled windows; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
+| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; the bench on both netlists not yet run on 1.2 | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
+| coverage, mutants | 90% lines and branches, 85% and 70% mutants | not yet run on 1.2 | 99.5% / 95.5%, 93.3% / 95% (3 survivors) | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
 
 ## Building
 
@@ -57,13 +64,14 @@ equivalence tools named in [tools/README.rst](tools/README.rst).
 
     make synth           # netlist at SS
     make place           # floorplan, grid, scan, placement (build/flow)
-    make eco views       # clock tree, routing, GDS, the timing ECO (11_eco), views
+    make recover views   # clock tree, routing, the timing ECO (11_eco), power recovery (12_recover), GDS, views
     make signoff         # all of the above, the sign-off command and the own checks
     make ir_mbist        # power and IR of the memory BIST run, and its IR map at 1.25 times
     make handoff         # the chip's files in build/handoff, after a passing sign-off
+    make power_breakdown # power and area by kind of cell and by unit, in both windows
 
 Make `build/` a link to a scratch folder before the first build. A build from
-an empty folder to the routed GDS takes about 15 minutes on four threads. A
+an empty folder to the recovered GDS takes about 30 minutes on four threads. A
 whole sign-off run takes about two hours, and `make handoff` about five
 minutes. Each stage depends on a content stamp of its scripts and settings
 (build/stamps), so a new checkout over an old build folder redoes only what
@@ -91,32 +99,35 @@ bad case). `.ci/run` installs what is missing and calls it.
 
 ## Open items
 
-Nothing stands in [signoff/pending](signoff/pending). What the sign-off
-does not settle:
+[signoff/pending](signoff/pending) lists what release 1.2 misses, each with
+its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst)):
+
+- Cell area: 17,095.1 um2 against the goal of 17,000. The release run fails
+  on this goal.
+- Hold buffers: 679 against 300, 244 of them on input ports against 100.
+  The spread of the head input registers' clocks at FF and the scan flops'
+  hold time on a slow edge keep them.
+- Clock skew: 34.3 ps on sign-off against 30 ps (release 1.1 had 29.8 ps).
+  The gated branches of the rule store and the order tracker come out about
+  20 ps after the mean.
+- Hold at FF: +4.6 ps on a scan link against +5 ps (release 1.1 had
+  +6.6 ps). Our extraction read no hold path under +8.1 ps. A hold margin of
+  10 ps was not tried in this release.
+
+What the sign-off does not settle:
 
 - Macro power and timing rest on the kit's fakeram views (one typical view,
   power scaled to the specification's 3.5 and 0.8 mW), so those paths and
   the IR figures are estimates.
-- The DRC deck runs on a sample of the die's windows, 157 of 784 in each run.
-  On release 1.1 the release run's draw found no marker. On release 1.0 it
-  and two more draws ([runs/drc_seeds_1.rst](runs/drc_seeds_1.rst)) found
-  none on about 291 distinct windows. The rest of the die was not checked by
-  the deck.
+- The DRC deck runs on a sample of the die's windows in each run. The rest
+  of the die was not checked by the deck in that run.
 - Three mutants survive ([runs/mutants_1.rst](runs/mutants_1.rst)). Each
   changes a register but no port. A register assertion would need the bench
   to reach inside the design, which sign-off refuses.
-- The ECO patch is found by simulating both netlists over 65,536 random
-  patterns, which is evidence and not proof; sign-off's equivalence check
-  proves the ECO layout equal to the resynthesized RTL. Our own equivalence
-  run on the routed netlist ended inconclusive and was dropped
-  ([runs/eco_counter_1.rst](runs/eco_counter_1.rst)).
 - The memory BIST power window is bounded by what the ports show (drain done,
   in_ready back), which may be a few cycles off the March run's own start
   and end.
-- 1,282 hold buffers (about two per input) delay the input ports, whose
-  outside budget has a minimum of 0 ps against 5% OCV on the whole clock
-  insertion ([runs/hold_1.rst](runs/hold_1.rst)). Clocking the input
-  registers ahead of the mean would save most of them, at the cost of port
-  skew. Not tried.
+- Threshold recovery from LVT to RVT stalls below 250 ps of slack, where
+  whole paths swap together. It would save well under 0.1 mW.
 - The abstract LEF's size is the bounding box, because the kit defines no
   overlap layer. Its obstructions leave the notch free.
