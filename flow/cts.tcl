@@ -739,6 +739,7 @@ if {[info commands tool_hold_options] ne ""} {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $utilization_limit {*}$hold_options
 remove_dead_cells
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 check_endpoints

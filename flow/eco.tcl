@@ -66,6 +66,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $sle
     }
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $utilization_limit {*}$hold_options
     remove_dead_cells
+    buffer_bare_ports
 
     # Only new and resized cells move in legalization
     set locked {}

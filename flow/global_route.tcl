@@ -24,6 +24,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     }
     repair_timing -hold -hold_margin $route_hold_margin -max_utilization $utilization_limit {*}$hold_options
     remove_dead_cells
+    buffer_bare_ports
     detailed_placement
     global_route -end_incremental -congestion_report_file $flow_dir/8_global_route_congestion.rpt
     estimate_parasitics -global_routing

@@ -114,6 +114,42 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Sign-off wants a buffer between every port and the logic behind it, and
+# timing repair removes buffers that it finds it can do without, port
+# buffers too (trst_n lost its own at the clock tree stage). An input whose
+# net reaches anything but one buffer gets one again. Outputs are only
+# counted, since a new buffer there would still share the port's net.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set buffered 0
+    set bare_outputs {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[$bterm getIoType] ne "INPUT"} {
+            lappend bare_outputs [$bterm getName]
+            continue
+        }
+        set box [$bterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set name [regsub -all {[][]} [$bterm getName] _]
+        insert_buffer -net [$net getName] -buffer_cell $::port_buffer -location $location \
+            -buffer_name "port_buffer_again_$name" -net_name "port_net_again_$name"
+        incr buffered
+    }
+    puts "port buffers: $buffered inputs buffered again, outputs without a buffer of their own: [llength $bare_outputs] $bare_outputs"
+}
+
 proc net_of {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
