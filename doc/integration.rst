@@ -10,10 +10,9 @@ controls and the TAP. Port formats and registers are in the interface
 document, and the reasons behind the floorplan and the clocking in the
 specification.
 
-The measured figures in these notes come from the release run release_1_1
-in the runs table where they name it, and from release_1_0 where release 1.1,
-an ECO that added a counter on the 1.0 database, left them as they were (the
-pins, the clock insertion and the clock tree).
+The measured figures in these notes come from the layout of release 1.2
+(runs power_1 and release_1_2) where they name it, and from release_1_0 for
+the pins, which every release since has kept.
 
 Outline and pins
 ----------------
@@ -214,7 +213,7 @@ Budgets count from the mean clock arrival at the block's registers. The
 minimum delay outside is 0 ps on all ports. Inputs are assumed driven by a
 BUFx2, and outputs see 10 fF at the block's edge.
 
-.. list-table:: Worst slack in release_1_1 (ps)
+.. list-table:: Worst slack of release 1.2 (ps)
    :header-rows: 1
 
    * - check
@@ -222,22 +221,23 @@ BUFx2, and outputs see 10 fF at the block's edge.
      - TT
      - FF
    * - setup, func and mbist
-     - +55.1
-     - +141.9
-     - +161.6
+     - +47.5
+     - +144.8
+     - +167.2
    * - setup, shift
-     - +675.1
-     - +828.6
-     - +912.1
+     - +735.5
+     - +853.1
+     - +917.6
    * - hold, all modes
-     - +28.1
-     - +16.8
-     - +6.6
+     - +23.5
+     - +15.0
+     - +4.6
 
-The worst setup path at SS is the transition loop inside engine 3. At TT and
-FF it is the feed-through from rst_core_n to out_valid, which had +105.7 ps
-at SS in release_1_0. Release 1.1 moved the SS setup of the loop by 0.9 ps
-and changed none of the others.
+The worst setup path at SS is the transition loop inside engine 3
+(loop_key[10] to loop_key[2]). At TT and FF it is the feed-through from
+rst_core_n to out_valid. The worst hold at FF is a scan link inside engine
+2's head register, which counts in every mode because the flop's scan input
+keeps its hold check.
 
 Power
 -----
@@ -304,41 +304,43 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop in release_1_1
+.. list-table:: Static IR drop of release 1.2
    :header-rows: 1
 
    * - power
      - VDD
      - VSS
      - limit
-   * - virus power, 53.1 mW
-     - 1.29% (8.15 mV)
-     - 0.98% (6.2 mV)
+   * - virus power, 50.9 mW
+     - 1.27% (8.02 mV)
+     - 0.95% (5.98 mV)
      - 2.4%
    * - 1.25 times the virus power
-     - 1.62%
-     - 1.23%
+     - 1.59% (10.02 mV)
+     - 1.19% (7.48 mV)
      - 3%
-   * - memory BIST, 53.7 mW
-     - 1.41% (8.9 mV)
+   * - memory BIST, 52.7 mW
+     - 1.40% (8.85 mV)
      - 1.11%
      - 2.4%
    * - 1.25 times the memory BIST power
-     - 1.77% (11.1 mV)
-     - 1.39% (8.8 mV)
+     - 1.76% (11.06 mV)
+     - 1.39% (8.79 mV)
      - 3%
 
-The first row of each run is the sign-off IR check for VDD, and VSS scaled
-from the IR maps, which give the second row. The worst VDD drop sits at
-engine 0's extract program, next to the notch's top edge, where the nearest
-bumps feed the neighbour. The virus power is the mean over the bench's
-steady window, and 26.7 mW of it is the macros' power from views scaled to
-the specification's 3.5 and 0.8 mW. The standard cells drew 26.5 mW
-under the virus and 21.0 mW under the sustained workload in
-release_1_1. Memory BIST runs at speed and accesses every macro in every
-cycle, where the virus leaves some port cycles free: its macros draw 38.1 of
-its 53.7 mW (``make ir_mbist``, over the 1,287 cycles of the March run), and
-its worst VDD drop sits at engine 0's extract program too.
+The first row of each run is the sign-off IR check, and the second comes
+from the IR maps. The worst VDD drop sits at engine 0's extract program,
+next to the notch's top edge, where the nearest bumps feed the neighbour.
+The virus power is the mean over the bench's steady window, and 26.6 mW of
+it is the macros' power from views scaled to the specification's 3.5 and
+0.8 mW. The standard cells drew 24.3 mW under the virus and 19.3 mW under
+the sustained workload (run power_1), against 26.5 and 21.0 mW in release
+1.1. Memory BIST runs at speed and accesses every macro in every cycle,
+where the virus leaves some port cycles free: its macros draw 38.1 of its
+52.7 mW (``make ir_mbist``, over the 1,287 cycles of the March run), and its
+worst VDD drop sits at engine 0's extract program too. Release 1.2 has
+no hand-off (release notes), so the files that the chip holds are still
+those of release 1.1, whose figures the release notes give.
 
 Modes
 -----
@@ -377,7 +379,7 @@ length from scan_in[i] to scan_out[i]. The chains follow the clock leaves,
 so that neighbours share a leaf, and the clk_cfg flops come last in chain 7,
 behind one lockup latch.
 
-.. list-table:: Scan chains of release_1_1
+.. list-table:: Scan chains of release 1.2
    :header-rows: 1
 
    * - chains
@@ -385,32 +387,25 @@ behind one lockup latch.
      - clocks
      - lockup latches
      - data at scan_out
-   * - 0 to 3
+   * - 0 to 5
      - 2,912
      - clk_core
      - none
      - as shifted in
-   * - 4 and 5
+   * - 6
      - 2,911
      - clk_core
      - none
      - inverted
-   * - 6
-     - 2,912
-     - clk_core
-     - none
-     - as shifted in
    * - 7
-     - 2,912
+     - 2,911
      - clk_core, then clk_cfg
      - one (scan_lockup_7)
-     - as shifted in
+     - inverted
 
-That is 23,294 scan flops, 34 more than in release 1.0: the ECO spliced the
-NO_MATCHES counter's flops into the chains, four or five each. The scan
-shift check on the final netlist of release_1_1 passed 256 bits through each
-chain with these lengths and
-inversions. The chain list in the hand-off gives the order of the flops in
+That is 23,294 scan flops, 34 more than in release 1.0 for the NO_MATCHES
+counter. The scan shift check on the final netlist of release 1.2 passed
+256 bits through each chain with these lengths and inversions. The chain list in the hand-off gives the order of the flops in
 each chain. scan_en and test_mode must be 0 in operation and during memory
 BIST, and test_mode holds the clock gates open.
 

@@ -1,6 +1,106 @@
 Release notes
 =============
 
+prs 1.2
+-------
+
+Release 1.2 is the release 1.1 function, NO_MATCHES counter included, laid
+out again from its RTL with power and area recovered (run power_1). The
+counter's patches are now part of the RTL, the bench and the model, and the
+flow no longer has an ECO stage for it. The layout was built and judged in
+one ``make signoff SIGNOFF_ARGS="--release -j 14"`` from an empty build
+folder at commit 3f5cef7 (run release_1_2), which ended in::
+
+    SIGNOFF FAIL prs (not signed off): 27 passed; failed: electrical, goals
+
+The goal on cell area is open, and the clock tree stage's timing repair had
+removed the port buffer of trst_n. The layout fix for trst_n followed at
+commit 83d4f75, and its layout has not had a release run yet. Release 1.1
+stays the signed-off release, and 1.2 is tagged ``v1.2``.
+
+Changes
+~~~~~~~
+
+- Placement and setup repair give the slack beyond their margin back to area
+  and power, where they had spent it on speed.
+- The head input's port buffers are delay cells where their registers take
+  them through the buffer alone, which saves most of the input ports' hold
+  buffers (1,282 in release 1.1, 244 now).
+- The clock tree is built to a skew bound of 20 ps, and registers that the
+  builder left far from their leaf buffer move to a nearer leaf of the same
+  clock.
+- A new stage, 12_recover, moves cells with slack on the routed block to a
+  slower threshold voltage, SLVT to LVT and LVT to RVT, without a change to
+  any wire.
+- The clock tree stage finds each scan chain's port buffer from its port.
+  Found on the way: where placement repair had given that buffer loads of the
+  logic, the stage would have rewired a functional net into the new chain.
+- Layout repair holds 8 ps of hold slack (10 before), and 40 ps of hold
+  uncertainty between clk_core and clk_cfg in the flow's constraints alone.
+  Sign-off's constraints are unchanged.
+- After commit 3f5cef7, the clock tree, global route and ECO stages buffer
+  again every input that timing repair left without a buffer of its own.
+
+.. list-table:: Release 1.2 against release 1.1 (sign-off figures, unless noted)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - power, virus window at SS
+     - 53.09 mW
+     - 50.90 mW
+   * - standard cells, virus window
+     - 26.4 mW
+     - 24.29 mW
+   * - standard cells, workload window (own check)
+     - 21.0 mW
+     - 19.28 mW
+   * - SLVT share
+     - 13.5%
+     - 3.5%
+   * - placed cells
+     - 99,987
+     - 98,413
+   * - cell area
+     - 17,242.7 um2
+     - 17,095.1 um2
+   * - hold buffers (own check)
+     - 1,429
+     - 679
+   * - setup at SS, func and mbist
+     - +55.1 ps
+     - +47.5 ps
+   * - hold at FF, every mode
+     - +6.6 ps
+     - +4.6 ps
+   * - clock skew, port skew
+     - 29.8 ps, 18.3 ps
+     - 34.3 ps, 18.8 ps
+   * - IR drop at 1.25 times, virus, VDD
+     - 1.62%
+     - 1.59%
+   * - IR drop at 1.25 times, memory BIST, VDD
+     - 1.77%
+     - 1.76%
+
+Open in this release: the cell area (17,095.1 against the goal of 17,000
+um2), the hold buffers (679 against 300), the clock skew (34.3 against
+30 ps) and the hold at FF (+4.6 against +5 ps). Each stands in
+signoff/pending with what was tried. The electrical failure on trst_n is
+fixed in the flow but not yet judged by a release run.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the files only after a passing sign-off, so release
+1.2 has none, and the chip keeps release 1.1's. The abstract that the
+hand-off's views script writes from the release 1.2 layout is byte for byte
+the one of release 1.1, and the macros, pins, outline and grid are where 1.1
+has them. A release 1.2 hand-off would change the netlist, timing models
+(clock latency 327 ps at SS against 302), parasitics, layout, virus
+activity, IR maps, timing summary and scan chain table.
+
 prs 1.1
 -------
 

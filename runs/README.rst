@@ -56,4 +56,9 @@ release_1_1        whole release     +55.1       0      +6.6        0 on the    
 power_1            12 recovery on    +50.0       0      +8.1        3,187 / 0   0      33,007
                    the new layout;   +47.5              +4.6
                    record renewed    sign-off           sign-off
+release_1_2        whole release     +47.5       0      +4.6        3,187 / 0   0      33,007
+                   run from an       sign-off           sign-off
+                   empty build;
+                   FAIL (electrical,
+                   goals)
 =================  ================  ==========  =====  ==========  ==========  =====  =================

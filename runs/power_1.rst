@@ -18,10 +18,13 @@ The baseline is the folded RTL through the 1.0 flow from an empty build
 folder, at commit e695b5f. That commit mends one crash the folded netlist
 exposed: placement's buffer removal took the output buffer of scan chain 0
 away, and the clock tree stage stopped where it cuts the old chain ends. The
-stage now gives such a port a new buffer. Nothing else in the flow changed.
+stage then gave such a port a new buffer (a later commit finds the port's
+buffer from the port instead, see below). Nothing else in the flow changed.
 The netlist is the same for 2 and 4 threads, and so is the routed DEF.
 
-Sign-off ran ``--only size,placement,power,slack,clocks`` on it:
+Sign-off ran ``--only size,placement,power,slack,clocks`` on it. Size,
+placement, power and slack ended; the build folder, with the clocks check's
+result and the report's setup figure, was lost before they were read:
 
 =============================  ==============  ==============
 figure                         release_1_1     baseline

@@ -26,13 +26,17 @@ passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1 is
 **signed off** and tagged `v1.1`. It remains the signed-off release.
 
 Release 1.2 lays the block out again from the RTL, with the counter now in
-rtl/, and recovers power and area ([runs/power_1.rst](runs/power_1.rst)). It
-is **not signed off**: its cell area misses the goal of 17,000 um2, and three
-more of its targets stand open (below). The figures of the 1.2 column come
-from sign-off's record run on the layout built at commit 2afff81 (commit
-3f5cef7 holds the record), from `make ir_mbist` and from our own checks on
-that layout. The release run from an empty build folder had not ended when
-this was written.
+rtl/, and recovers power and area ([runs/power_1.rst](runs/power_1.rst)).
+Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` in one make
+call from an empty build folder at commit 3f5cef7, ended in `SIGNOFF FAIL
+prs (not signed off): 27 passed; failed: electrical, goals`
+([runs/release_1_2.rst](runs/release_1_2.rst)). The goal on cell area stands
+open, and timing repair had removed the port buffer of trst_n. Release 1.2
+is therefore **not signed off**; it is tagged `v1.2` at that commit, and
+`make handoff` refused to build its files. The trst_n buffer is fixed at
+commit 83d4f75, whose layout fails slew on one pin by 3.6 ps in a partial
+run, and the next release run is to follow that fix. The figures below come from the release run unless a
+row names another source, and three more targets stand open.
 
 | target | limit | release 1.2 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
@@ -44,16 +48,17 @@ this was written.
 | power, virus window at SS | 1.2 goal: at most 51.0 mW | 50.90 mW, 24.29 mW of it standard cells | 53.09 mW, 26.4 mW | 53.06 mW, 26.4 mW |
 | standard cells, workload window | 1.2 aims at 19.3 mW | 19.28 mW (own check) | 21.0 mW | 21.0 mW |
 | virus power against workload | at least 1.2 times | 1.258 (own check) | 1.258 | 1.258 |
-| static IR drop | 3% at 1.25 times the virus power | not yet run on 1.2 | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| static IR drop | 3% at 1.25 times the virus power | 1.59% VDD, 1.19% VSS at 1.25 times the steady virus power of 50.9 mW; 1.27% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
 | IR drop under memory BIST | 3% at 1.25 times its power | 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW; 1.40% at 1.0 times (`make ir_mbist` on the same layout) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW | not measured |
 | cells | limit 100,000; 1.2 aims at 98,500 placed | 85,964 synthesized, 98,413 placed | 85,964, 99,987 | 85,736, 99,660 |
 | cell area | 1.2 goal: at most 17,000 um2 | 17,095.1 um2 (open) | 17,242.7 um2 | 17,205.8 um2 |
 | hold buffers | 1.2 aims at 300, and 100 on input ports | 679, 244 on input ports (open) | 1,429, 1,282 on input ports | 1,428 |
 | clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 327 ps at SS, skew 34.3 ps (open), slew 40.8 ps, port skew 18.8 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps, skew 30.5 ps, port skew 18.7 ps |
 | hand-off abstract | as release 1.1 | abstract LEF, pins and macro places equal to 1.1's | the same as 1.0 | first release |
-| DRC, LVS | kit deck clean | not yet run on 1.2 | 0 markers on the 157 sampled windows; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
-| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; the bench on both netlists not yet run on 1.2 | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
-| coverage, mutants | 90% lines and branches, 85% and 70% mutants | not yet run on 1.2 | 99.5% / 95.5%, 93.3% / 95% (3 survivors) | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
+| electrical | slew, capacitance, fanout; a buffer at each port | failed: trst_n had lost its port buffer to timing repair (fixed at 83d4f75, where a partial run then failed slew on one pin, 323.6 against 320 ps) | met | met |
+| DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
+| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
+| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors) | 99.5% / 95.5%, 93.3% / 95% (3 survivors) | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
 
 ## Building
 
@@ -100,7 +105,12 @@ bad case). `.ci/run` installs what is missing and calls it.
 ## Open items
 
 [signoff/pending](signoff/pending) lists what release 1.2 misses, each with
-its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst)):
+its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst),
+[runs/release_1_2.rst](runs/release_1_2.rst)):
+
+- Electrical: the release run found trst_n without its port buffer. The
+  fix at 83d4f75 gives it one, and that layout has one pin 3.6 ps over the
+  slew limit at SS.
 
 - Cell area: 17,095.1 um2 against the goal of 17,000. The release run fails
   on this goal.
