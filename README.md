@@ -35,8 +35,9 @@ open, and timing repair had removed the port buffer of trst_n. Release 1.2
 is therefore **not signed off**; it is tagged `v1.2` at that commit, and
 `make handoff` refused to build its files. The trst_n buffer is fixed at
 commit 83d4f75, whose layout fails slew on one pin by 3.6 ps in a partial
-run, and the next release run is to follow that fix. The figures below come from the release run unless a
-row names another source, and three more targets stand open.
+run, and the next release run is to follow that fix. The figures below
+come from the release run unless a row names another source. Hold buffers,
+clock skew and hold at FF stand open as well.
 
 | target | limit | release 1.2 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
