@@ -86,7 +86,19 @@ proc swap_band {cells vt} {
             dict set swapped $inst $master
         }
     }
-    return [settle $swapped]
+    return [keep [settle $swapped]]
+}
+
+# Cells whose swaps stay, each with the master it had before recovery;
+# returns how many stay of this lot
+set recovered {}
+proc keep {swapped} {
+    dict for {inst master} $swapped {
+        if {![dict exists $::recovered $inst]} {
+            dict set ::recovered $inst $master
+        }
+    }
+    return [dict size $swapped]
 }
 
 # Cells on a path and the loads beside it. A swap changes the input pin's
@@ -117,7 +129,7 @@ proc path_neighbours {path} {
 }
 
 # Swapped cells (cell to old master) go back where paths fell under the
-# margins; returns how many stay
+# margins; returns those that stay
 proc settle {swapped} {
     # Cells swapped together add up on a path that runs through several of
     # them, and a swap also changes the load on its driver. On each path
@@ -192,7 +204,7 @@ proc settle {swapped} {
         }
         set swapped {}
     }
-    return [dict size $swapped]
+    return $swapped
 }
 
 # A block that starts under a margin keeps what it has there, so that the
@@ -250,11 +262,46 @@ foreach {from vt} {SL L L R} {
                 $inst swapMaster $master
             }
         }
-        set kept [settle $single]
+        set kept [keep [settle $single]]
         puts [format "recovery: %d of %d SLVT cells tried one at a time to LVT" $kept $tried]
         show_state "after the single swaps"
     }
 }
+
+# Slew
+# A slower threshold voltage drives its load more slowly. The ECO left every
+# pin under the Liberty limit less the margin; a recovered cell whose output
+# slew now lies above that bound goes back to the master it had. A cell that
+# goes back is faster than it was in the last timing, so setup only gains,
+# and its master is the one the ECO met hold with.
+set slew_limit [sta::max_slew_check_limit]
+if {!($slew_limit > 50.0 && $slew_limit < 1000.0)} {
+    error "recovery: slew limit read as $slew_limit, not in ps"
+}
+set slew_bound [expr {$slew_limit * (1.0 - $recovery_slew_margin / 100.0)}]
+for {set round 0} {$round < $recovery_rounds} {incr round} {
+    set returned 0
+    dict for {inst master} $recovered {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            if {[get_property $pin slew_max] > $slew_bound} {
+                $inst swapMaster $master
+                dict unset recovered $inst
+                incr returned
+                break
+            }
+        }
+    }
+    puts [format "recovery: %d cells back for an output slew over %.1f ps (limit %.1f ps)" \
+        $returned $slew_bound $slew_limit]
+    if {$returned == 0} {
+        break
+    }
+}
+puts [format "recovery: %d slew violations of the limit on our own extraction" [sta::max_slew_violation_count]]
+show_state "after the slew check"
 
 set checks [final_checks 12_recover]
 save_stage 12_recover
