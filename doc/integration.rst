@@ -10,9 +10,9 @@ controls and the TAP. Port formats and registers are in the interface
 document, and the reasons behind the floorplan and the clocking in the
 specification.
 
-The measured figures in these notes come from the layout of release 1.2
-(runs power_1 and release_1_2) where they name it, and from release_1_0 for
-the pins, which every release since has kept.
+The measured figures in these notes come from the layout of release 1.2.1
+(runs power_1 and release_1_2_1) where they name it, and from release_1_0
+for the pins, which every release since has kept.
 
 Outline and pins
 ----------------
@@ -213,7 +213,7 @@ Budgets count from the mean clock arrival at the block's registers. The
 minimum delay outside is 0 ps on all ports. Inputs are assumed driven by a
 BUFx2, and outputs see 10 fF at the block's edge.
 
-.. list-table:: Worst slack of release 1.2 (ps)
+.. list-table:: Worst slack of release 1.2.1 (ps)
    :header-rows: 1
 
    * - check
@@ -221,20 +221,20 @@ BUFx2, and outputs see 10 fF at the block's edge.
      - TT
      - FF
    * - setup, func and mbist
-     - +47.5
-     - +144.8
-     - +167.2
+     - +49.9
+     - +143.8
+     - +164.9
    * - setup, shift
-     - +735.5
-     - +853.1
-     - +917.6
+     - +734.4
+     - +851.9
+     - +917.7
    * - hold, all modes
-     - +23.5
-     - +15.0
-     - +4.6
+     - +19.2
+     - +13.6
+     - +6.2
 
 The worst setup path at SS is the transition loop inside engine 3
-(loop_key[10] to loop_key[2]). At TT and FF it is the feed-through from
+(loop_key[12] to loop_key[9]). At TT and FF it is the feed-through from
 rst_core_n to out_valid. The worst hold at FF is a scan link inside engine
 2's head register, which counts in every mode because the flop's scan input
 keeps its hold check.
@@ -379,7 +379,7 @@ length from scan_in[i] to scan_out[i]. The chains follow the clock leaves,
 so that neighbours share a leaf, and the clk_cfg flops come last in chain 7,
 behind one lockup latch.
 
-.. list-table:: Scan chains of release 1.2
+.. list-table:: Scan chains of release 1.2.1
    :header-rows: 1
 
    * - chains
@@ -404,7 +404,7 @@ behind one lockup latch.
      - inverted
 
 That is 23,294 scan flops, 34 more than in release 1.0 for the NO_MATCHES
-counter. The scan shift check on the final netlist of release 1.2 passed
+counter. The scan shift check on the final netlist of release 1.2.1 passed
 256 bits through each chain with these lengths and inversions. The chain list in the hand-off gives the order of the flops in
 each chain. scan_en and test_mode must be 0 in operation and during memory
 BIST, and test_mode holds the clock gates open.

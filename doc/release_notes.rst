@@ -1,6 +1,88 @@
 Release notes
 =============
 
+prs 1.2.1
+---------
+
+Release 1.2.1 is release 1.2 with three fixes to the layout flow; the RTL,
+bench, constraints, floorplan and hand-off abstract are those of 1.2. It was
+built and judged in one ``make signoff SIGNOFF_ARGS="--release -j 14"``
+from an empty build folder at commit 4204120 (run release_1_2_1), which
+ended in::
+
+    SIGNOFF FAIL prs (not signed off): 28 passed; failed: goals
+
+The goal on cell area (17,142.9 against 17,000 um2) is the one failure.
+Electrical, which failed in release 1.2, passes. Release 1.1 stays the
+signed-off release, and 1.2.1 is tagged ``v1.2.1``.
+
+Changes
+~~~~~~~
+
+- The clock tree, global route and ECO stages buffer again every input that
+  timing repair left without a buffer of its own (trst_n in release 1.2).
+- Power recovery sends a recovered cell back to its old master where its
+  output slew passes the Liberty limit less 10%; in release 1.2 the swaps had
+  left one pin 3.6 ps over the limit on sign-off.
+- The ECO keeps 9 ps of hold at FF on the layout's own extraction (8 ps in
+  release 1.2), for the scan link that sign-off read at +4.6 ps.
+
+.. list-table:: Release 1.2.1 against release 1.2 (sign-off figures, unless noted)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.2.1
+   * - power, virus window at SS
+     - 50.90 mW
+     - 50.99 mW
+   * - standard cells, virus window
+     - 24.29 mW
+     - 24.38 mW
+   * - standard cells, workload window (own check)
+     - 19.28 mW
+     - 19.34 mW
+   * - SLVT share
+     - 3.5%
+     - 3.3%
+   * - placed cells
+     - 98,413
+     - 98,482
+   * - cell area
+     - 17,095.1 um2
+     - 17,142.9 um2
+   * - hold buffers (own check)
+     - 679
+     - 709
+   * - setup at SS, func and mbist
+     - +47.5 ps
+     - +49.9 ps
+   * - hold at FF, every mode
+     - +4.6 ps
+     - +6.2 ps
+   * - clock skew, port skew
+     - 34.3 ps, 18.8 ps
+     - 34.9 ps, 16.4 ps
+   * - IR drop at 1.25 times, virus, VDD
+     - 1.59%
+     - 1.59%
+   * - IR drop at 1.25 times, memory BIST, VDD
+     - 1.76%
+     - not yet measured
+
+Open in this release: the cell area, the hold buffers (709 against 300),
+the clock skew (34.9 against 30 ps), and the standard cells' power in the
+virus window (24.38 against 24.3 mW) and in the workload window (19.34
+against 19.3 mW), which release 1.2 met. Each stands in signoff/pending with
+what was tried.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+As for release 1.2: ``make handoff`` refused, since sign-off did not pass,
+and the chip keeps release 1.1's files. The abstract that the hand-off's
+views script writes from the 1.2.1 layout is byte for byte release 1.1's.
+
 prs 1.2
 -------
 
@@ -15,7 +97,7 @@ folder at commit 3f5cef7 (run release_1_2), which ended in::
 
 The goal on cell area is open, and the clock tree stage's timing repair had
 removed the port buffer of trst_n. The layout fix for trst_n followed at
-commit 83d4f75, and its layout has not had a release run yet. Release 1.1
+commit 83d4f75, and release 1.2.1 was judged with it. Release 1.1
 stays the signed-off release, and 1.2 is tagged ``v1.2``.
 
 Changes
@@ -88,7 +170,7 @@ Open in this release: the cell area (17,095.1 against the goal of 17,000
 um2), the hold buffers (679 against 300), the clock skew (34.3 against
 30 ps) and the hold at FF (+4.6 against +5 ps). Each stands in
 signoff/pending with what was tried. The electrical failure on trst_n is
-fixed in the flow but not yet judged by a release run.
+fixed in the flow, and release 1.2.1's run passed electrical.
 
 Hand-off files
 ~~~~~~~~~~~~~~

@@ -61,4 +61,10 @@ release_1_2        whole release     +47.5       0      +4.6        3,187 / 0   
                    empty build;
                    FAIL (electrical,
                    goals)
+release_1_2_1      whole release     +49.9       0      +6.2        2,764 / 0   0      33,055
+                   run from an       sign-off           sign-off
+                   empty build,
+                   slew and hold
+                   fixed; FAIL
+                   (goals)
 =================  ================  ==========  =====  ==========  ==========  =====  =================

@@ -193,6 +193,37 @@ Power in the f2 row comes from our own power check on the final netlist
 from the timer's estimate above. Skew is the spread of clk_core arrivals at
 the registers at SS on our extraction.
 
+The first release run on f2 (run release_1_2) found trst_n without its port
+buffer, and a partial run on the rebuilt layout found one pin over the slew
+limit, both after recovery; the record run had read hold at FF at +4.6 ps.
+Three layouts followed: f3 from f2's placement, f4 and f5 from f3's
+detailed routes (stage 10 on). Hold is our extraction's, then sign-off's at
+FF from ``signoff run --only slack,electrical,clocks``:
+
+========================================  =====  ======  ======  =====  ==========  =======
+run                                       setup  cells   um2     SLVT   hold at FF  skew
+                                                                 %      ps          ps
+========================================  =====  ======  ======  =====  ==========  =======
+(f3) f2, inputs that repair left bare     +50.0  98,430  17,139  3.3    +8.1        not
+buffered again (commit 83d4f75)                                         not read    read
+(f4) f3, recovered cells back where       +50.0  98,544  17,148  3.3    +10.2       33.8
+their output slew passes 288 ps, ECO                                    +7.8
+hold margin 10 ps
+(f5) f4 with an ECO hold margin of 9 ps,  +50.0  98,482  17,143  3.3    +9.1        33.8
+the release 1.2.1 layout                                                +6.2
+========================================  =====  ======  ======  =====  ==========  =======
+
+On f3, ``signoff run --only electrical`` passed the port buffers and failed
+slew on ``_123459_/Y`` at 323.6 ps against 320. Our extraction read five
+pins over the limit after recovery (up to 336 ps) and none before it: the
+swaps to a slower threshold voltage had slowed those drivers' edges. Nine
+recovered cells now go back, and sign-off's worst slew on f5 is 286.8 ps.
+The ECO's hold repair took 156 buffers on f5 (104 on f3 at 8 ps, 218 on f4
+at 10 ps); f4's 62 more would have broken the aim of 98,500 placed cells.
+On f5, recovery kept no LVT to RVT swap below 250 ps of slack (411 on f3),
+since the LVT step ends at the setup margin and every later chunk went
+back.
+
 What failed on the way
 ----------------------
 

@@ -27,36 +27,39 @@ passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1 is
 
 Release 1.2 lays the block out again from the RTL, with the counter now in
 rtl/, and recovers power and area ([runs/power_1.rst](runs/power_1.rst)).
-Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` in one make
-call from an empty build folder at commit 3f5cef7, ended in `SIGNOFF FAIL
-prs (not signed off): 27 passed; failed: electrical, goals`
-([runs/release_1_2.rst](runs/release_1_2.rst)). The goal on cell area stands
-open, and timing repair had removed the port buffer of trst_n. Release 1.2
-is therefore **not signed off**; it is tagged `v1.2` at that commit, and
-`make handoff` refused to build its files. The trst_n buffer is fixed at
-commit 83d4f75, whose layout fails slew on one pin by 3.6 ps in a partial
-run, and the next release run is to follow that fix. The figures below
-come from the release run unless a row names another source. Hold buffers,
-clock skew and hold at FF stand open as well.
+Its first release run, at commit 3f5cef7 (tag `v1.2`), failed electrical
+on trst_n's port buffer and the goal on cell area
+([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.2.1 fixes the
+layout (port buffers, slew after power recovery, hold at FF). Its release
+run, `make signoff SIGNOFF_ARGS="--release -j 14"` in one make call from an
+empty build folder at commit 4204120, ended in `SIGNOFF FAIL prs (not signed
+off): 28 passed; failed: goals`, on the goal of 17,000 um2 of cells alone,
+with every own check passing ([runs/release_1_2_1.rst](runs/release_1_2_1.rst)).
+Release 1.2.1 is therefore **not signed off**; it is tagged `v1.2.1`, and
+`make handoff` refused to build its files. The figures below come from
+that run unless a row names another source; runs/signoff.csv was renewed on
+the same layout at commit acdca14. Open besides the cell area: the hold
+buffers, the clock skew, and the standard cells' power in both windows,
+which release 1.2 met and 1.2.1 misses by under 0.1 mW.
 
-| target | limit | release 1.2 | release 1.1 | release 1.0 |
+| target | limit | release 1.2.1 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
-| setup, func/shift/mbist at SS, TT, FF | met | +47.5 ps at SS (func, mbist), +735.5 ps (shift), +144.8 ps TT, +167.2 ps FF | +55.1, +675.1, +141.9, +161.6 ps | +56.0, +679.7, +141.9, +161.6 ps |
-| hold, every mode and corner | met; 1.2 keeps +5 ps at FF | +4.6 ps at FF (open), +15.0 ps TT, +23.5 ps SS | +6.6, +16.8, +28.1 ps | the same as 1.1 |
+| setup, func/shift/mbist at SS, TT, FF | met | +49.9 ps at SS (func, mbist), +734.4 ps (shift), +143.8 ps TT, +164.9 ps FF | +55.1, +675.1, +141.9, +161.6 ps | +56.0, +679.7, +141.9, +161.6 ps |
+| hold, every mode and corner | met; 1.2 keeps +5 ps at FF | +6.2 ps at FF, +13.6 ps TT, +19.2 ps SS | +6.6, +16.8, +28.1 ps | the same as 1.1 |
 | throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 | 450.0 |
 | die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same | the same |
-| SLVT share | at most 32% of cells; 1.2 aims at 5% | 3.5% (3,419 of 98,413 cells) | 13.5% (13,527) | 13.5% (13,450 of 99,660) |
-| power, virus window at SS | 1.2 goal: at most 51.0 mW | 50.90 mW, 24.29 mW of it standard cells | 53.09 mW, 26.4 mW | 53.06 mW, 26.4 mW |
-| standard cells, workload window | 1.2 aims at 19.3 mW | 19.28 mW (own check) | 21.0 mW | 21.0 mW |
-| virus power against workload | at least 1.2 times | 1.258 (own check) | 1.258 | 1.258 |
-| static IR drop | 3% at 1.25 times the virus power | 1.59% VDD, 1.19% VSS at 1.25 times the steady virus power of 50.9 mW; 1.27% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
-| IR drop under memory BIST | 3% at 1.25 times its power | 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW; 1.40% at 1.0 times (`make ir_mbist` on the same layout) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW | not measured |
-| cells | limit 100,000; 1.2 aims at 98,500 placed | 85,964 synthesized, 98,413 placed | 85,964, 99,987 | 85,736, 99,660 |
-| cell area | 1.2 goal: at most 17,000 um2 | 17,095.1 um2 (open) | 17,242.7 um2 | 17,205.8 um2 |
-| hold buffers | 1.2 aims at 300, and 100 on input ports | 679, 244 on input ports (open) | 1,429, 1,282 on input ports | 1,428 |
-| clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 327 ps at SS, skew 34.3 ps (open), slew 40.8 ps, port skew 18.8 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps, skew 30.5 ps, port skew 18.7 ps |
-| hand-off abstract | as release 1.1 | abstract LEF, pins and macro places equal to 1.1's | the same as 1.0 | first release |
-| electrical | slew, capacitance, fanout; a buffer at each port | failed: trst_n had lost its port buffer to timing repair (fixed at 83d4f75, where a partial run then failed slew on one pin, 323.6 against 320 ps) | met | met |
+| SLVT share | at most 32% of cells; 1.2 aims at 5% | 3.3% (3,268 of 98,482 cells) | 13.5% (13,527) | 13.5% (13,450 of 99,660) |
+| power, virus window at SS | 1.2 goal: at most 51.0 mW; 24.3 mW of standard cells | 50.99 mW, 24.38 mW of it standard cells (open; 24.35 by own check) | 53.09 mW, 26.4 mW | 53.06 mW, 26.4 mW |
+| standard cells, workload window | 1.2 aims at 19.3 mW | 19.34 mW (own check; open) | 21.0 mW | 21.0 mW |
+| virus power against workload | at least 1.2 times | 1.259 (own check) | 1.258 | 1.258 |
+| static IR drop | 3% at 1.25 times the virus power | 1.59% VDD, 1.19% VSS at 1.25 times the steady virus power of 51.0 mW; 1.28% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| IR drop under memory BIST | 3% at 1.25 times its power | not yet measured on this layout; release 1.2: 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW | not measured |
+| cells | limit 100,000; 1.2 aims at 98,500 placed | 85,964 synthesized, 98,482 placed | 85,964, 99,987 | 85,736, 99,660 |
+| cell area | 1.2 goal: at most 17,000 um2 | 17,142.9 um2 (open) | 17,242.7 um2 | 17,205.8 um2 |
+| hold buffers | 1.2 aims at 300, and 100 on input ports | 709, 242 on input ports (open) | 1,429, 1,282 on input ports | 1,428 |
+| clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 328 ps at SS, skew 34.9 ps (open), slew 40.4 ps, port skew 16.4 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps, skew 30.5 ps, port skew 18.7 ps |
+| hand-off abstract | as release 1.1 | abstract LEF byte for byte 1.1's; pins and macro places equal | the same as 1.0 | first release |
+| electrical | slew, capacitance, fanout; a buffer at each port | met (worst slew 286.8 ps at SS against 320); release 1.2 failed on trst_n | met | met |
 | DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
 | scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
 | coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors) | 99.5% / 95.5%, 93.3% / 95% (3 survivors) | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
@@ -105,25 +108,25 @@ bad case). `.ci/run` installs what is missing and calls it.
 
 ## Open items
 
-[signoff/pending](signoff/pending) lists what release 1.2 misses, each with
-its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst),
-[runs/release_1_2.rst](runs/release_1_2.rst)):
+[signoff/pending](signoff/pending) lists what release 1.2.1 misses, each
+with its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst),
+[runs/release_1_2_1.rst](runs/release_1_2_1.rst)):
 
-- Electrical: the release run found trst_n without its port buffer. The
-  fix at 83d4f75 gives it one, and that layout has one pin 3.6 ps over the
-  slew limit at SS.
-
-- Cell area: 17,095.1 um2 against the goal of 17,000. The release run fails
-  on this goal.
-- Hold buffers: 679 against 300, 244 of them on input ports against 100.
+- Cell area: 17,142.9 um2 against the goal of 17,000 (release 1.2:
+  17,095.1). The release run fails on this goal alone. The hold, clock and
+  repair cells that the tree's 20 ps skew bound and the hold margins need
+  take the rest; three attempts missed it.
+- Hold buffers: 709 against 300, 242 of them on input ports against 100.
   The spread of the head input registers' clocks at FF and the scan flops'
   hold time on a slow edge keep them.
-- Clock skew: 34.3 ps on sign-off against 30 ps (release 1.1 had 29.8 ps).
+- Clock skew: 34.9 ps on sign-off against 30 ps (release 1.1 had 29.8 ps).
   The gated branches of the rule store and the order tracker come out about
   20 ps after the mean.
-- Hold at FF: +4.6 ps on a scan link against +5 ps (release 1.1 had
-  +6.6 ps). Our extraction read no hold path under +8.1 ps. A hold margin of
-  10 ps was not tried in this release.
+- Standard-cell power: 24.38 mW in the virus window against 24.3, and
+  19.34 mW in the workload window against 19.3 (release 1.2: 24.29 and
+  19.28). The hold margin that keeps +5 ps at FF, the slew bound in power
+  recovery, and fewer swaps to RVT on this layout cost it; it was not tried
+  again in this release.
 
 What the sign-off does not settle:
 
