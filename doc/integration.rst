@@ -304,27 +304,27 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop of release 1.2
+.. list-table:: Static IR drop of release 1.2.1
    :header-rows: 1
 
    * - power
      - VDD
      - VSS
      - limit
-   * - virus power, 50.9 mW
-     - 1.27% (8.02 mV)
-     - 0.95% (5.98 mV)
+   * - virus power, 51.0 mW
+     - 1.28% (8.04 mV)
+     - 0.95% (6.00 mV)
      - 2.4%
    * - 1.25 times the virus power
-     - 1.59% (10.02 mV)
-     - 1.19% (7.48 mV)
+     - 1.59% (10.05 mV)
+     - 1.19% (7.49 mV)
      - 3%
    * - memory BIST, 52.7 mW
-     - 1.40% (8.85 mV)
-     - 1.11%
+     - 1.41% (8.85 mV)
+     - 1.12% (7.03 mV)
      - 2.4%
    * - 1.25 times the memory BIST power
-     - 1.76% (11.06 mV)
+     - 1.76% (11.07 mV)
      - 1.39% (8.79 mV)
      - 3%
 
@@ -333,12 +333,12 @@ from the IR maps. The worst VDD drop sits at engine 0's extract program,
 next to the notch's top edge, where the nearest bumps feed the neighbour.
 The virus power is the mean over the bench's steady window, and 26.6 mW of
 it is the macros' power from views scaled to the specification's 3.5 and
-0.8 mW. The standard cells drew 24.3 mW under the virus and 19.3 mW under
-the sustained workload (run power_1), against 26.5 and 21.0 mW in release
-1.1. Memory BIST runs at speed and accesses every macro in every cycle,
+0.8 mW. The standard cells drew 24.35 mW under the virus and 19.34 mW
+under the sustained workload (own check, run release_1_2_1), against 26.5
+and 21.0 mW in release 1.1. Memory BIST runs at speed and accesses every macro in every cycle,
 where the virus leaves some port cycles free: its macros draw 38.1 of its
 52.7 mW (``make ir_mbist``, over the 1,287 cycles of the March run), and its
-worst VDD drop sits at engine 0's extract program too. Release 1.2 has
+worst VDD drop sits at engine 0's extract program too. Release 1.2.1 has
 no hand-off (release notes), so the files that the chip holds are still
 those of release 1.1, whose figures the release notes give.
 

@@ -68,7 +68,7 @@ Changes
      - 1.59%
    * - IR drop at 1.25 times, memory BIST, VDD
      - 1.76%
-     - not yet measured
+     - 1.76%
 
 Open in this release: the cell area, the hold buffers (709 against 300),
 the clock skew (34.9 against 30 ps), and the standard cells' power in the
