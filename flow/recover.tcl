@@ -86,7 +86,15 @@ proc swap_band {cells vt} {
             dict set swapped $inst $master
         }
     }
-    return [keep [settle $swapped]]
+    set kept [keep [settle $swapped]]
+    # A chunk that went back as a whole is tried again in halves, since a
+    # few cells on the paths under the margins take the rest back with them
+    if {$kept == 0 && [llength $cells] >= 2 * $::recovery_chunk_min} {
+        set half [expr {[llength $cells] / 2}]
+        incr kept [swap_band [lrange $cells 0 [expr {$half - 1}]] $vt]
+        incr kept [swap_band [lrange $cells $half end] $vt]
+    }
+    return $kept
 }
 
 # Cells whose swaps stay, each with the master it had before recovery;

@@ -248,7 +248,7 @@ almost none below. A chunk of cells that each have 120 ps swaps whole paths
 of 15 or more cells, which then lose up to 300 ps, and the revert rounds,
 which see 2,000 ends a round, undid whole chunks. The 21,600 LVT cells
 leak about 0.3 mW in all, so a finer selection would save well under
-0.1 mW. It was not tried.
+0.1 mW. It was tried after release 1.2.1 and saved more (below).
 
 The tree's skew bound of 20 ps gave a routed spread of 26.8 ps in c4 and
 38.1 ps in f1, whose trees differ only by the hold uncertainty's repair.
@@ -327,3 +327,44 @@ extraction read no hold path under +8.1 ps, so sign-off reads this one at
 least 3.5 ps tighter. It came to light only in
 the record run. A hold margin of 10 ps, as in release 1.1, would cover it
 at the cost of some hold buffers, and was not tried in this release.
+
+After release 1.2.1
+-------------------
+
+Release 1.2.1 (layout f5, run release_1_2_1) met the hold and electrical
+aims and missed the standard cells' power by under 0.1 mW in both windows.
+Its recovery kept no LVT to RVT swap below 250 ps of slack: each chunk of
+2,500 cells went back whole, since a few of its cells pulled paths under
+the margins and took the rest back with them. A chunk that goes back whole
+is now tried again in halves, down to 150 cells (f6, from f5's routed
+ECO stage; same cells, area and wires):
+
+==========================  ==========  ==========
+figure                      f5          f6
+==========================  ==========  ==========
+cells kept at RVT           71,933      80,354
+LVT / SLVT cells            23,281 /    14,922 /
+                            3,268       3,206
+standard cells, virus       24.35 mW    24.16 mW
+(own check)
+standard cells, workload    19.34 mW    19.18 mW
+(own check)
+virus over workload         1.259       1.259
+power_mw (sign-off)         50.99 mW    50.80 mW
+standard cells, virus       24.38 mW    24.19 mW
+(sign-off)
+setup at SS (sign-off)      +49.9 ps    +45.6 ps
+hold at FF (sign-off)       +6.2 ps     +6.2 ps
+worst slew at SS            286.8 ps    286.8 ps
+(sign-off)
+stage time (4 threads)      466 s       818 s
+==========================  ==========  ==========
+
+Power is our own check (``make power_ratio``); the sign-off rows come from
+``signoff run --only power,slack,electrical`` on f6 (3 passed). F6 meets
+both power aims, on sign-off and by our own check. Its worst setup path at
+SS now runs from scan_lockup_7, the lockup latch ahead of chain 7's clk_cfg
+flops, into the scan input of ``u_cfg_axi.read_addr[7]`` across the 55 ps
+of inter-clock uncertainty, at +45.6 ps against the +45 ps aim; our
+extraction read no path under +50.0 ps. F6 is not yet a release: its record
+and release runs follow.

@@ -25,3 +25,6 @@ set recovery_chunk 2500
 # bound, recovery left five pins over the 320 ps limit on our extraction (up
 # to 336 ps), one of them 3.6 ps over on sign-off.
 set recovery_slew_margin 10
+
+# The smallest chunk that is tried again in halves after going back whole
+set recovery_chunk_min 150

@@ -141,7 +141,12 @@ What the sign-off does not settle:
 - The memory BIST power window is bounded by what the ports show (drain done,
   in_ready back), which may be a few cycles off the March run's own start
   and end.
-- Threshold recovery from LVT to RVT stalls below 250 ps of slack, where
-  whole paths swap together. It would save well under 0.1 mW.
+- Release 1.2.1's threshold recovery kept no LVT to RVT swap below 250 ps
+  of slack, where whole chunks went back. On main after commit a146c70, a
+  chunk that goes back whole is tried again in halves: a partial sign-off
+  run on that layout reads 50.80 mW (24.19 of standard cells), setup
+  +45.6 ps and hold +6.2 ps, and our own check 19.18 mW in the workload
+  window (runs/power_1.rst, section After release 1.2.1). That layout has
+  had no record or release run yet.
 - The abstract LEF's size is the bounding box, because the kit defines no
   overlap layer. Its obstructions leave the notch free.
