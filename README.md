@@ -40,7 +40,9 @@ Release 1.2.1 is therefore **not signed off**; it is tagged `v1.2.1`, and
 that run unless a row names another source; runs/signoff.csv was renewed on
 the same layout at commit acdca14. Open besides the cell area: the hold
 buffers, the clock skew, and the standard cells' power in both windows,
-which release 1.2 met and 1.2.1 misses by under 0.1 mW.
+which release 1.2 met and 1.2.1 misses by under 0.1 mW. Main after commit
+7abab8e meets both power aims on a partial run of its layout, which has had
+no record or release run yet (Open items).
 
 | target | limit | release 1.2.1 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
