@@ -33,6 +33,7 @@ module prs_mbist #(
 
   logic       start_synced;
   logic       start_previous;
+  logic       start_settled;
   logic       start_edge;
   logic [1:0] phase;
   logic [1:0] flush_count;
@@ -56,8 +57,17 @@ module prs_mbist #(
     .q   (start_synced)
   );
 
+  // A reset of one cycle leaves the synchronizer with values from before it, from power-up at worst. start_previous
+  // stays high for two cycles after the reset, so that a request must be seen low after the reset to make an edge.
   always_ff @(posedge clk) begin
-    start_previous <= start_synced;
+    if (!rst_n) begin
+      start_previous <= 1'b1;
+      start_settled <= 1'b0;
+    end
+    else begin
+      start_previous <= start_synced | ~start_settled;
+      start_settled <= 1'b1;
+    end
   end
 
   assign start_edge = start_synced & ~start_previous;
