@@ -1,7 +1,8 @@
 // AXI4-Lite slave on clk_cfg that turns each access into one request toward the core registers.
-// Requests cross to clk_core by a four-phase handshake on timed flop-to-flop paths. A complete write is served
-// before a held read, and the slave answers SLVERR by itself for partial strobes, unaligned addresses and any access
-// while its copy of core_down is set, which also ends a request that the core was reset under.
+// Requests cross to clk_core by a four-phase handshake on timed flop-to-flop paths. Accesses start in the order in
+// which they were taken, a complete write ahead of a read taken in the same cycle, and the slave answers SLVERR by
+// itself for partial strobes, unaligned addresses and any access while its copy of core_down is set, which also ends
+// a request that the core was reset under.
 module prs_cfg_axi (
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,
@@ -51,10 +52,11 @@ module prs_cfg_axi (
   logic        write_refused;
   logic        read_refused;
 
-  // ready flops, cleared by the reset input itself
+  // Readies from flops, cleared by the reset input itself. The read address waits while a complete write is held,
+  // until its response is taken, so that a read never overtakes a write taken before it.
   assign cfg_awready = aw_empty & rst_cfg_n;
   assign cfg_wready = w_empty & rst_cfg_n;
-  assign cfg_arready = ar_empty & rst_cfg_n;
+  assign cfg_arready = ar_empty & ~write_ready & rst_cfg_n;
 
   // core reset state
   always_ff @(posedge clk_cfg) begin
