@@ -96,11 +96,8 @@ module prs_mbist #(
       bist_active <= 1'b0;
       done <= 1'b0;
       fail <= '0;
-      programs_lost <= 1'b0;
     end
     else begin
-      programs_lost <= 1'b0;
-
       case (phase)
         PHASE_IDLE: begin
           if (start_edge) begin
@@ -153,7 +150,6 @@ module prs_mbist #(
             hold_traffic <= 1'b0;
             bist_active <= 1'b0;
             done <= 1'b1;
-            programs_lost <= 1'b1;
           end
         end
       endcase
@@ -177,5 +173,9 @@ module prs_mbist #(
   end
 
   assign running = bist_active;
+
+  // The status register takes this in the last flush cycle, so that PROGRAMS_LOST sets at the edge at which
+  // hold_traffic clears and done sets.
+  assign programs_lost = (phase == PHASE_FLUSH) & (flush_count == FLUSH_LAST);
 
 endmodule
