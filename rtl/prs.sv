@@ -141,6 +141,7 @@ module prs
   logic [ENGINES*CONTAINERS-1:0]  hold_mask;
   logic [ENGINES*4-1:0]           hold_ending;
   logic [ENGINES*6-1:0]           hold_slot;
+  logic [ENGINES-1:0]             copy_waiting;
   logic [ENGINES-1:0]             hold_taken;
   logic                           done_valid;
   logic [5:0]                     done_slot;
@@ -435,6 +436,7 @@ module prs
       .hold_mask         (hold_mask[e*CONTAINERS +: CONTAINERS]),
       .hold_ending       (hold_ending[e*4 +: 4]),
       .hold_slot         (hold_slot[e*6 +: 6]),
+      .copy_waiting      (copy_waiting[e]),
       .hold_taken        (hold_taken[e]),
       .bist_active       (bist_active),
       .bist_ce           (bist_ce),
@@ -471,6 +473,7 @@ module prs
     .hold_mask         (hold_mask),
     .hold_ending       (hold_ending),
     .hold_slot         (hold_slot),
+    .copy_waiting      (copy_waiting),
     .hold_taken        (hold_taken),
     .done_valid        (done_valid),
     .done_slot         (done_slot),

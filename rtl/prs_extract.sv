@@ -43,6 +43,7 @@ module prs_extract
   output logic [CONTAINERS-1:0]     hold_mask,
   output logic [3:0]                hold_ending,
   output logic [5:0]                hold_slot,
+  output logic                      copy_waiting,
   input  logic                      hold_taken,
 
   // memory BIST
@@ -361,13 +362,16 @@ module prs_extract
     end
   end
 
-  // finished vector waits here until the hold register is free
+  // Finished vector waits here until the hold register is free. It moves in the cycle that the
+  // output FIFO takes the hold register, so a short parse behind a long one stalls the engine for
+  // no more than the wait for that write.
   logic [3:0] pending_ending;
   logic [5:0] pending_slot;
   logic       copy;
 
-  assign copy = copy_pending && !hold_full;
-  assign hold_stall = copy_pending && hold_full;
+  assign copy = copy_pending && (!hold_full || hold_taken);
+  assign hold_stall = copy_pending && hold_full && !hold_taken;
+  assign copy_waiting = copy_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,10 @@
 // Output FIFO and output register.
-// The SRAM pair holds one header vector per reorder slot. Even cycles write, each engine's hold
-// register in turn, and odd cycles read the oldest slot once it is done, so each engine gets one
-// write in 2*ENGINES cycles and the output one vector in two. The read data waits on the SRAM
-// output until the output register is free, and masked containers leave as zero.
+// The SRAM pair holds one header vector per reorder slot. Even cycles write a hold register and odd
+// cycles read the oldest slot once it is done, so the output gets one vector in two cycles. The
+// engine whose turn it is has the write if its hold register is full, and otherwise the next full
+// one after it takes the cycle, so each engine is sure of one write in 2*ENGINES cycles and can
+// catch up in the turns of the others. The read data waits on the SRAM output until the output
+// register is free, and masked containers leave as zero.
 module prs_out_fifo
   import prs_pkg::*;
 #(
@@ -18,6 +20,7 @@ module prs_out_fifo
   input  logic [ENGINES*CONTAINERS-1:0] hold_mask,
   input  logic [ENGINES*4-1:0]          hold_ending,
   input  logic [ENGINES*6-1:0]          hold_slot,
+  input  logic [ENGINES-1:0]            copy_waiting,
   output logic [ENGINES-1:0]            hold_taken,
 
   // order tracker
@@ -57,7 +60,7 @@ module prs_out_fifo
   // port schedule
   logic [PHASE_BITS-1:0]  phase;
   logic                   write_phase;
-  logic [ENGINE_BITS-1:0] turn;
+  logic [ENGINE_BITS-1:0] next_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,20 +75,58 @@ module prs_out_fifo
   end
 
   assign write_phase = !phase[0];
-  assign turn = ENGINE_BITS'(phase >> 1);
+  assign next_turn = phase == PHASE_BITS'(2 * ENGINES - 1) ? '0 : ENGINE_BITS'((phase + 1'b1) >> 1);
 
-  // write of the engine whose turn it is
-  logic                   write;
+  // Write grant for the next even cycle, chosen in the odd cycle before it. A hold register that
+  // is full now or has a vector waiting for it is full in that cycle, since writes only empty it.
+  logic [ENGINES-1:0]     waiting;
+  logic [ENGINES-1:0]     grant_next;
+  logic [ENGINES-1:0]     grant;
 
-  for (genvar e = 0; e < ENGINES; e++) begin : engine_turn
-    assign hold_taken[e] = write_phase && turn == ENGINE_BITS'(e) && hold_full[e] && !running;
+  assign waiting = hold_full | copy_waiting;
+
+  always_comb begin
+    grant_next = '0;
+    for (int k = ENGINES - 1; k >= 0; k--) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (waiting[e] && (int'(next_turn) + k == e || int'(next_turn) + k == e + ENGINES)) begin
+          grant_next = ENGINES'(1) << e;
+        end
+      end
+    end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+    end
+    else begin
+      grant <= write_phase ? '0 : grant_next;
+    end
+  end
+
+  // write of the granted engine
+  logic                   write;
+  logic [VECTOR_BITS-1:0] write_data;
+
+  assign hold_taken = grant & hold_full & {ENGINES{!running}};
   assign write = |hold_taken;
   assign done_valid = write;
-  assign done_slot = hold_slot[turn*6 +: 6];
-  assign done_mask = hold_mask[turn*CONTAINERS +: CONTAINERS];
-  assign done_ending = hold_ending[turn*4 +: 4];
+
+  always_comb begin
+    done_slot = '0;
+    done_mask = '0;
+    done_ending = '0;
+    write_data = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (grant[e]) begin
+        done_slot |= hold_slot[e*6 +: 6];
+        done_mask |= hold_mask[e*CONTAINERS +: CONTAINERS];
+        done_ending |= hold_ending[e*4 +: 4];
+        write_data |= hold_data[e*VECTOR_BITS +: VECTOR_BITS];
+      end
+    end
+  end
 
   // read of the oldest slot
   logic                   read;
@@ -122,11 +163,9 @@ module prs_out_fifo
   // SRAM pair
   logic                   sram_ce;
   logic [5:0]             sram_address;
-  logic [VECTOR_BITS-1:0] write_data;
 
   assign sram_ce = write || read;
   assign sram_address = write_phase ? done_slot : head_slot;
-  assign write_data = hold_data[turn*VECTOR_BITS +: VECTOR_BITS];
 
   prs_sram_64x256 u_sram_lo (
     .clk          (clk),
