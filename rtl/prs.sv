@@ -323,7 +323,7 @@ module prs
     logic [BEAT_BITS-1:0]       read_data;
     logic                       hold_stall;
     logic                       program_hold;
-    logic [1:0]                 register_release;
+    logic [1:0]                 register_needed;
     logic                       commit_hold;
     logic                       record_valid;
     logic                       record_transition;
@@ -388,7 +388,7 @@ module prs
       .read_data         (read_data),
       .hold_stall        (hold_stall),
       .program_hold      (program_hold),
-      .register_release  (register_release),
+      .register_needed   (register_needed),
       .commit_hold       (commit_hold),
       .record_valid      (record_valid),
       .record_transition (record_transition),
@@ -423,7 +423,7 @@ module prs
       .commit_hold       (commit_hold),
       .hold_stall        (hold_stall),
       .program_hold      (program_hold),
-      .register_release  (register_release),
+      .register_needed   (register_needed),
       .program_request   (program_request[e]),
       .program_write     (program_write),
       .program_address   (program_address),

@@ -35,7 +35,7 @@ module prs_engine
   // extract stage
   input  logic                       hold_stall,
   input  logic                       program_hold,
-  input  logic [1:0]                 register_release,
+  input  logic [1:0]                 register_needed,
   output logic                       commit_hold,
   output logic                       record_valid,
   output logic                       record_transition,
@@ -125,8 +125,11 @@ module prs_engine
   logic       capture_beat;
   logic       capture_register;
 
+  // A head register is freed as soon as its head's last record leaves the record stage, so that
+  // the next load starts two cycles earlier. The extract stage still copies fields from it after
+  // that, and its reads wait until no such record is left to keep the old bytes intact.
   assign load_start = load_phase == LOAD_IDLE && head_available && !register_busy[load_register];
-  assign read_request = load_phase != LOAD_IDLE;
+  assign read_request = load_phase != LOAD_IDLE && !register_needed[load_register];
   assign read_beat = load_phase == LOAD_BEAT1;
   assign head_pop = (load_start && start_immediate) || (load_phase == LOAD_BEAT1 && read_grant);
 
@@ -398,7 +401,16 @@ module prs_engine
     end
   end
 
-  // register state: busy from load until the extract stage is done, ready from load to parse
+  // register state: busy from load until the last record leaves, ready from load to parse
+  logic [1:0] register_release;
+
+  always_comb begin
+    register_release = 2'b00;
+    if (record_valid && record_end && !freeze) begin
+      register_release[record_register] = 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : register_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin

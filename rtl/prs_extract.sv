@@ -26,7 +26,7 @@ module prs_extract
   input  logic                      commit_hold,
   output logic                      hold_stall,
   output logic                      program_hold,
-  output logic [1:0]                register_release,
+  output logic [1:0]                register_needed,
 
   // extract program access from the configuration registers
   input  logic                      program_request,
@@ -308,6 +308,19 @@ module prs_extract
     assign field_value[f] = pair >> shift;
   end
 
+  // A new head may be read into a head register once no record of its old head waits in these
+  // stages. A record in the write stage that copies in this cycle is done with it, since the new
+  // bytes arrive two cycles after the read.
+  always_comb begin
+    register_needed = 2'b00;
+    if (check_valid) begin
+      register_needed[check_register] = 1'b1;
+    end
+    if (write_valid && freeze) begin
+      register_needed[write_register] = 1'b1;
+    end
+  end
+
   // containers, one clock gate each
   logic                  first_record;
   logic [CONTAINERS-1:0] written;
@@ -352,13 +365,6 @@ module prs_extract
   always_ff @(posedge clk) begin
     if (write_go) begin
       mask <= (first_record ? '0 : mask) | written;
-    end
-  end
-
-  always_comb begin
-    register_release = 2'b00;
-    if (write_go && write_end) begin
-      register_release[write_register] = 1'b1;
     end
   end
 
