@@ -80,53 +80,55 @@ module prs_out_fifo
   // Write grant for the next even cycle, chosen in the odd cycle before it. A hold register that
   // is full now or has a vector waiting for it is full in that cycle, since writes only empty it.
   logic [ENGINES-1:0]     waiting;
-  logic [ENGINES-1:0]     grant_next;
-  logic [ENGINES-1:0]     grant;
+  logic                   grant_next_valid;
+  logic [ENGINE_BITS-1:0] grant_next;
+  logic                   grant_valid;
+  logic [ENGINE_BITS-1:0] grant;
 
   assign waiting = hold_full | copy_waiting;
 
   always_comb begin
+    grant_next_valid = 1'b0;
     grant_next = '0;
     for (int k = ENGINES - 1; k >= 0; k--) begin
       for (int e = 0; e < ENGINES; e++) begin
         if (waiting[e] && (int'(next_turn) + k == e || int'(next_turn) + k == e + ENGINES)) begin
-          grant_next = ENGINES'(1) << e;
+          grant_next_valid = 1'b1;
+          grant_next = ENGINE_BITS'(e);
         end
       end
     end
   end
 
+  // The grant is held as an engine number, so the write data is the same
+  // 4:1 select that the turn counter drove.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant <= '0;
+      grant_valid <= 1'b0;
     end
     else begin
-      grant <= write_phase ? '0 : grant_next;
+      grant_valid <= !write_phase && grant_next_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    grant <= grant_next;
   end
 
   // write of the granted engine
   logic                   write;
   logic [VECTOR_BITS-1:0] write_data;
 
-  assign hold_taken = grant & hold_full & {ENGINES{!running}};
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_grant
+    assign hold_taken[e] = grant_valid && grant == ENGINE_BITS'(e) && hold_full[e] && !running;
+  end
+
   assign write = |hold_taken;
   assign done_valid = write;
-
-  always_comb begin
-    done_slot = '0;
-    done_mask = '0;
-    done_ending = '0;
-    write_data = '0;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (grant[e]) begin
-        done_slot |= hold_slot[e*6 +: 6];
-        done_mask |= hold_mask[e*CONTAINERS +: CONTAINERS];
-        done_ending |= hold_ending[e*4 +: 4];
-        write_data |= hold_data[e*VECTOR_BITS +: VECTOR_BITS];
-      end
-    end
-  end
+  assign done_slot = hold_slot[grant*6 +: 6];
+  assign done_mask = hold_mask[grant*CONTAINERS +: CONTAINERS];
+  assign done_ending = hold_ending[grant*4 +: 4];
+  assign write_data = hold_data[grant*VECTOR_BITS +: VECTOR_BITS];
 
   // read of the oldest slot
   logic                   read;
