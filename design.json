@@ -78,7 +78,8 @@
       "+test=update",
       "+test=axi",
       "+test=mbist",
-      "+test=bist_short +sram_short=4"
+      "+test=bist_short +sram_short=4",
+      "+test=core_reset_short"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,8 +105,15 @@ module prs_reset_tb;
     end
   end
 
+  // +short_reset: the shortest resets that the chip may give, from
+  // power-up, with the test access port held in reset and tck stopped
+  bit short_reset = $test$plusargs("short_reset");
+
   initial begin
     #3.337;
+    if (short_reset) begin
+      wait (!short_reset);
+    end
     forever begin
       tck = 1'b1;
       #10.0;
@@ -129,7 +136,8 @@ module prs_reset_tb;
     if ($isunknown(cfg_rvalid)) names = {names, " cfg_rvalid"};
     if ($isunknown(cfg_bresp)) names = {names, " cfg_bresp"};
     if ($isunknown(cfg_rresp)) names = {names, " cfg_rresp"};
-    if ($isunknown(tdo)) names = {names, " tdo"};
+    // tdo changes only on a falling tck edge, and a short run has none
+    if ($isunknown(tdo) && !short_reset) names = {names, " tdo"};
     // scan_out is left out: once the chains are stitched it shows the last
     // flop of each chain, which is data and not reset.
     return names;
@@ -140,16 +148,31 @@ module prs_reset_tb;
   localparam int RESET_CYCLES = 60;
   localparam int CHECK_CYCLES = 200;
 
+  // A short run checks past the length of a memory BIST run, because a
+  // run that starts by itself holds in_ready low for about 1,300 cycles.
+  localparam int SHORT_CHECK_CYCLES = 1600;
+
   int    failures = 0;
+  int    ready_failures = 0;
+  int    check_cycles = CHECK_CYCLES;
   string names;
 
   initial begin
-    repeat (RESET_CYCLES) @(negedge clk_core);
-    rst_core_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    trst_n = 1'b1;
+    if (short_reset) begin
+      // one clk_core edge and one clk_cfg edge with the reset low
+      check_cycles = SHORT_CHECK_CYCLES;
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+    end
+    else begin
+      repeat (RESET_CYCLES) @(negedge clk_core);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      trst_n = 1'b1;
+    end
 
-    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < check_cycles; cycle++) begin
       @(negedge clk_core);
       names = unknown_outputs();
       if (names != "") begin
@@ -158,13 +181,26 @@ module prs_reset_tb;
           $display("cycle %0d after reset: unknown%s", cycle, names);
         end
       end
+
+      // idle input, no pause and no BIST request, so nothing may hold the input
+      if (short_reset && in_ready !== 1'b1) begin
+        ready_failures++;
+        if (ready_failures <= 10) begin
+          $display("cycle %0d after reset: in_ready is %b", cycle, in_ready);
+        end
+      end
     end
 
-    if (failures > 0) begin
-      $error("RESET FAIL: control outputs unknown in %0d of %0d cycles after reset", failures, CHECK_CYCLES);
+    if (ready_failures > 0) begin
+      $error("RESET FAIL: in_ready not high in %0d of %0d cycles after a one-cycle reset", ready_failures,
+             check_cycles);
     end
-    else begin
-      $display("RESET PASS: no control output unknown in %0d cycles after reset", CHECK_CYCLES);
+    if (failures > 0) begin
+      $error("RESET FAIL: control outputs unknown in %0d of %0d cycles after reset", failures, check_cycles);
+    end
+    else if (ready_failures == 0) begin
+      $display("RESET PASS: no control output unknown in %0d cycles after %s", check_cycles,
+               short_reset ? "one-cycle resets" : "reset");
     end
     $finish;
   end

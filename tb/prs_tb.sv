@@ -129,10 +129,15 @@ module prs_tb;
     end
   end
 
-  // test clock, asynchronous to both
+  // Test clock, asynchronous to both. tck_stopped holds it low.
+  bit      tck_stopped = 1'b0;
+
   initial begin
     #(3.337);
     forever begin
+      if (tck_stopped) begin
+        wait (!tck_stopped);
+      end
       tck = 1'b1;
       #(10.0);
       tck = 1'b0;
@@ -2972,12 +2977,110 @@ module prs_tb;
     end
   endtask
 
+  // ---- one-cycle resets ----
+
+  // Power-up with the shortest resets that the chip may give: one clk_core
+  // edge and one clk_cfg edge low, trst_n held low and tck stopped.
+  task automatic start_short_run();
+    trst_n = 1'b0;
+    tck_stopped = 1'b1;
+    @(negedge clk_core);
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    initial_reset_done = 1'b1;
+    wait_cfg_cycles(5);
+  endtask
+
+  // in_ready must stay high while neither pause, BIST nor a full block may hold it
+  task automatic watch_in_ready(int cycles, string what);
+    int low = 0;
+    longint first_low = -1;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (in_ready !== 1'b1) begin
+        low++;
+        if (first_low < 0) begin
+          first_low = core_cycle;
+        end
+      end
+    end
+    if (low > 0) begin
+      fail($sformatf("in_ready low or unknown in %0d of %0d cycles %s, first in cycle %0d", low, cycles, what,
+                     first_low));
+    end
+  endtask
+
+  // A one-cycle core reset after power-up and another in mid-traffic, the
+  // BIST request low throughout. Neither may start a memory BIST run, and
+  // the block must come back as after any core reset.
+  task automatic run_core_reset_short();
+    make_own_program(6);
+
+    // programming right after power-up
+    fork
+      watch_in_ready(1600, "after one-cycle resets from power-up");
+      begin
+        cfg_read_check(16'h0008, 32'h01, 32'hFFFFFFFF, 1'b0);
+        cfg_read_check(16'h0004, 32'h0, 32'hFFFFFFFF, 1'b0);
+        check_counters();
+        write_program(own_program);
+        cfg_read_check(16'h0008, 32'h01, 32'hFFFFFFFF, 1'b0);
+      end
+    join
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      cfg_read_check(extract_address(engine, 0, 2 * engine));
+      cfg_read_check(extract_address(engine, 1, 31 - engine));
+    end
+
+    // one-cycle reset under traffic
+    gap_percent = 15;
+    out_ready_percent = 70;
+    queue_random_heads(80, 2, 2);
+    close_stream();
+    wait_heads_in(30);
+    core_reset_in_handshake(1);
+    fork
+      watch_in_ready(1600, "after a one-cycle core reset in mid-traffic");
+      begin
+        core_recover();
+        cfg_read_check(16'h0008, {31'b0, !head_open}, 32'h19, 1'b0);
+        cfg_read_check(16'h0004, 32'h0, 32'hFFFFFFFF, 1'b0);
+        check_counters();
+        for (int index = 0; index < ROWS; index += 7) begin
+          cfg_read_check(rule_address(index, 1));
+        end
+        cfg_read_check(start_address(0, 4));
+        cfg_read_check(start_address(1, 11));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          cfg_read_check(extract_address(engine, 0, 2 * engine));
+        end
+        repeat (20) begin
+          wait_cycles(60);
+          cfg_read_check(16'h0008, 32'h0, 32'h18, 1'b0);
+        end
+      end
+    join
+
+    // traffic resumes on the program written again
+    close_open_head();
+    write_program(own_program);
+    hold_inputs = 1'b0;
+    wait_drain("traffic after a one-cycle core reset");
+    check_counters();
+    cfg_read_check(16'h0008, 32'h01, 32'hFFFFFFFF, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     rng_seed(seed);
-    start_run();
+    if (test_name == "core_reset_short") begin
+      start_short_run();
+    end
+    else begin
+      start_run();
+    end
     case (test_name)
       "workload": run_throughput("workload");
       "virus":    run_throughput("virus");
@@ -2988,6 +3091,7 @@ module prs_tb;
       "axi":      run_axi();
       "mbist":    run_mbist();
       "bist_short": run_bist_short();
+      "core_reset_short": run_core_reset_short();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
