@@ -79,7 +79,8 @@
       "+test=axi",
       "+test=mbist",
       "+test=bist_short +sram_short=4",
-      "+test=core_reset_short"
+      "+test=core_reset_short",
+      "+test=depth_mix"
     ]
   },
   "spec": "doc/spec.rst",

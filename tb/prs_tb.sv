@@ -55,7 +55,17 @@ module prs_tb;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
 
+  // +define+PRS_ENGINES=N builds the block with N engines. A netlist has no
+  // parameter, so the default instance names none.
+`ifdef PRS_ENGINES
+  localparam int BUILT_ENGINES = `PRS_ENGINES;
+
+  prs #(.ENGINES(`PRS_ENGINES)) dut (
+`else
+  localparam int BUILT_ENGINES = ENGINES;
+
   prs dut (
+`endif
     .clk_core    (clk_core),
     .clk_cfg     (clk_cfg),
     .rst_core_n  (rst_core_n),
@@ -3070,6 +3080,212 @@ module prs_tb;
     cfg_read_check(16'h0008, 32'h01, 32'hFFFFFFFF, 1'b0);
   endtask
 
+  // ---- throughput with mixed parse depths ----
+
+  // One looping row takes every head through eight transitions to DEPTH.
+  // Port 1 starts in ACCEPT in both banks, so its heads end with no
+  // transition. Every built engine gets the same two extract words.
+  task automatic write_depth_program();
+    row_t      row;
+    bit [27:0] word;
+    row = '0;
+    row.valid = 2'b11;
+    row.state_mask = 6'h3F;
+    row.advance = 6'd1;
+    cfg_write(rule_address(0, 0), key_word(row));
+    cfg_write(rule_address(0, 1), state_word(row));
+    cfg_write(rule_address(0, 2), action_word(row));
+    for (int entry = 0; entry < 2 * PORTS; entry++) begin
+      cfg_write(start_address(entry / PORTS, entry % PORTS), entry % PORTS == 1 ? STATE_ACCEPT : 0);
+    end
+    word = {1'b1, 5'd20, 5'd3, 3'd3, 1'b1, 5'd5, 5'd0, 3'd7};
+    for (int engine = 0; engine < BUILT_ENGINES; engine++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        cfg_write(extract_address(engine, bank, 0), {4'b0, word});
+      end
+    end
+  endtask
+
+  // count heads of 128 bytes; every short_every-th head goes to port 1
+  // (none when short_every is 0)
+  function automatic void queue_depth_heads(int count, int short_every);
+    bit [1023:0] head;
+    bit [31:0]   rows_hit;
+    bit          ambiguous;
+    bit [3:0]    expected;
+    vector_t     result;
+    beat_t       beat;
+    beat.from_case = 1'b0;
+    beat.length = 14'd128;
+    for (int index = 0; index < count; index++) begin
+      for (int part = 0; part < 32; part++) begin
+        head[32 * part +: 32] = rnd();
+      end
+      beat.port = (short_every > 0 && index % short_every == short_every - 1) ? 4'd1 : 4'd0;
+      expected = beat.port == 4'd1 ? END_ACCEPT : END_DEPTH;
+      result = parse(head, 128, program_now.bank, program_now.start[program_now.bank * PORTS + beat.port],
+                     program_now, program_now, 9, rows_hit, ambiguous);
+      if (result.error !== expected) begin
+        fail($sformatf("depth head on port %0d parses to ending %0d", beat.port, result.error));
+      end
+      beat.sop = 1'b1;
+      beat.data = head[511:0];
+      drive_queue.push_back(beat);
+      beat.sop = 1'b0;
+      beat.data = head[1023:512];
+      drive_queue.push_back(beat);
+    end
+  endfunction
+
+  // Heads per cycle at the output between vectors first and last. The
+  // span is a whole number of engine rounds, so a steady block gives
+  // exactly BUILT_ENGINES heads in eight cycles.
+  function automatic real window_rate(int first, int last);
+    return real'(last - first) / real'(out_cycles[last] - out_cycles[first]);
+  endfunction
+
+  // Back-to-back heads started at core cycle phase modulo 8. With four
+  // engines the output register is busy in every other cycle, so one
+  // lost cycle in the window already fails. Other engine counts fill it
+  // in no fixed pattern, and six cycles are allowed for the window's edges.
+  task automatic depth_segment(int short_every, int phase, int heads, output real rate);
+    int first;
+    int last;
+    int slack;
+    wait_drain("depth mix");
+    do begin
+      @(posedge clk_core);
+      skew();
+    end while (core_cycle % 8 != phase);
+    out_cycles.delete();
+    out_times.delete();
+    measure = 1'b1;
+    queue_depth_heads(heads, short_every);
+    wait_drain("depth mix");
+    measure = 1'b0;
+    first = 32;
+    last = first + (heads - 64) / BUILT_ENGINES * BUILT_ENGINES;
+    rate = 0.0;
+    if (out_cycles.size() != heads) begin
+      fail($sformatf("%0d vectors measured of %0d heads", out_cycles.size(), heads));
+      return;
+    end
+    rate = window_rate(first, last);
+    slack = BUILT_ENGINES == 4 ? 0 : 6;
+    if (8 * (last - first) < BUILT_ENGINES * (out_cycles[last] - out_cycles[first] - slack)) begin
+      fail($sformatf("%0d heads in %0d cycles (%0.4f heads per cycle), short head every %0d, start phase %0d",
+                     last - first, out_cycles[last] - out_cycles[first], rate, short_every, phase));
+    end
+  endtask
+
+  task automatic run_depth_mix();
+    int  mixes [3] = '{8, 3, 5};
+    real rate;
+    real lowest;
+    write_depth_program();
+    gap_percent = 0;
+    out_ready_percent = 100;
+    foreach (mixes[index]) begin
+      lowest = 1.0;
+      for (int phase = 0; phase < 8; phase++) begin
+        depth_segment(mixes[index], phase, 240, rate);
+        lowest = rate < lowest ? rate : lowest;
+      end
+      $display("short head every %0d: lowest %0.4f heads per cycle over the eight start phases", mixes[index],
+               lowest);
+    end
+    out_cycles.delete();
+    check_counters();
+  endtask
+
+  // Offer beats at beats_per_frame in every frame of FRAME_CYCLES cycles,
+  // with the free cycles placed at random in each frame. A beat held back
+  // by in_ready is made up later, back to back, so that the input offers
+  // exactly that rate over any long window.
+  localparam int FRAME_CYCLES = 32;
+
+  task automatic paced_input(int beats_per_frame);
+    bit offer [FRAME_CYCLES];
+    int idle;
+    int slot;
+    int total;
+    int allowed;
+    total = drive_queue.size();
+    allowed = 0;
+    while (drive_queue.size() > 0) begin
+      foreach (offer[index]) begin
+        offer[index] = 1'b1;
+      end
+      idle = 0;
+      while (idle < FRAME_CYCLES - beats_per_frame) begin
+        slot = rnd_below(FRAME_CYCLES);
+        if (offer[slot]) begin
+          offer[slot] = 1'b0;
+          idle++;
+        end
+      end
+      for (slot = 0; slot < FRAME_CYCLES && drive_queue.size() > 0; slot++) begin
+        allowed += offer[slot];
+        hold_inputs = total - drive_queue.size() >= allowed;
+        @(posedge clk_core);
+        skew();
+      end
+    end
+    hold_inputs = 1'b0;
+  endtask
+
+  // Full-depth heads, back to back or at BUILT_ENGINES heads in eight cycles.
+  // Heads are counted in a window of whole 8-cycle rounds after the block
+  // has filled. Six heads are allowed for the window's edges, because the
+  // random gaps bunch heads within a frame; a lost cycle in every round
+  // would cost some thirty.
+  task automatic full_depth_segment(bit paced, int heads);
+    longint start;
+    longint stop;
+    int     frames;
+    int     counted;
+    string  what;
+    what = paced ? $sformatf("%0d heads in eight cycles, random gaps", BUILT_ENGINES) : "back to back";
+    wait_drain("full depth");
+    out_cycles.delete();
+    out_times.delete();
+    measure = 1'b1;
+    queue_depth_heads(heads, 0);
+    if (paced) begin
+      paced_input(FRAME_CYCLES / 4 * BUILT_ENGINES);
+    end
+    wait_drain("full depth");
+    measure = 1'b0;
+    if (out_cycles.size() != heads) begin
+      fail($sformatf("%0d vectors measured of %0d heads", out_cycles.size(), heads));
+      return;
+    end
+    start = out_cycles[40];
+    frames = (out_cycles[heads - 40] - start) / 8;
+    stop = start + 8 * frames;
+    counted = 0;
+    foreach (out_cycles[index]) begin
+      counted += out_cycles[index] >= start && out_cycles[index] < stop;
+    end
+    $display("full depth, %s: %0d heads in %0d cycles, %0.4f heads per cycle", what, counted, 8 * frames,
+             real'(counted) / real'(8 * frames));
+    if (counted + 6 < BUILT_ENGINES * frames) begin
+      fail($sformatf("full depth, %s: %0d heads in %0d cycles (%0.4f heads per cycle), expected %0d", what,
+                     counted, 8 * frames, real'(counted) / real'(8 * frames), BUILT_ENGINES * frames));
+    end
+  endtask
+
+  task automatic run_full_depth();
+    cfg_read_check(16'h000C, BUILT_ENGINES, 32'hFFFFFFFF, 1'b0);
+    write_depth_program();
+    gap_percent = 0;
+    out_ready_percent = 100;
+    full_depth_segment(1'b0, 1000);
+    full_depth_segment(1'b1, 1000);
+    out_cycles.delete();
+    check_counters();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3092,6 +3308,8 @@ module prs_tb;
       "mbist":    run_mbist();
       "bist_short": run_bist_short();
       "core_reset_short": run_core_reset_short();
+      "depth_mix": run_depth_mix();
+      "full_depth": run_full_depth();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
