@@ -80,7 +80,8 @@
       "+test=mbist",
       "+test=bist_short +sram_short=4",
       "+test=core_reset_short",
-      "+test=depth_mix"
+      "+test=depth_mix",
+      "+test=axi_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3286,6 +3286,179 @@ module prs_tb;
     check_counters();
   endtask
 
+  // ---- write and read order on the configuration port ----
+
+  // A write W1 (address and data together) in cycle 0, its response held
+  // for hold cycles after bvalid rises (0: bready stays high). The write W2
+  // to target is presented in write_cycle and a read of target in
+  // read_cycle, both counted in clk_cfg cycles from cycle 0. Without W1
+  // (first_write clear) W2 goes in cycle 0.
+  task automatic ordered_accesses(bit first_write, bit [15:0] first_to, bit [31:0] first_data, int hold,
+                                  bit [15:0] target, bit [31:0] data, int write_cycle, int read_cycle);
+    bit [1:0]   write_responses [$];
+    bit [1:0]   read_response;
+    bit [31:0]  read_data;
+    bit [31:0]  expected;
+    bit         known;
+    bit         address_taken;
+    bit         data_taken;
+    bit         read_taken;
+    bit         response_seen;
+    bit         read_done;
+    int         held;
+    int         cycle;
+    string      what;
+    prs_program changed;
+
+    changed = program_now.copy();
+    if (first_write) begin
+      changed.write(first_to, first_data);
+    end
+    changed.write(target, data);
+    expected = changed.read(target, known);
+    what = $sformatf("read of %04h in cycle %0d, write of %08h to it in cycle %0d", target, read_cycle, data,
+                     write_cycle);
+    if (first_write) begin
+      what = {what, $sformatf(", behind a write to %04h with its response held %0d cycles", first_to, hold)};
+    end
+
+    @(posedge clk_cfg);
+    skew();
+    cfg_bready = hold == 0;
+    if (first_write) begin
+      raise_write(first_to, first_data, 4'hF, 1'b1, 1'b1);
+    end
+    if (write_cycle == 0) begin
+      raise_write(target, data, 4'hF, 1'b1, 1'b1);
+    end
+    if (read_cycle == 0) begin
+      cfg_arvalid = 1'b1;
+      cfg_araddr = target;
+    end
+    read_done = 1'b0;
+    held = 0;
+    cycle = 0;
+    while ((write_responses.size() < 1 + first_write || !read_done) && cycle < axi_timeout) begin
+      @(posedge clk_cfg);
+      address_taken = cfg_awvalid === 1'b1 && cfg_awready === 1'b1;
+      data_taken = cfg_wvalid === 1'b1 && cfg_wready === 1'b1;
+      read_taken = cfg_arvalid === 1'b1 && cfg_arready === 1'b1;
+      response_seen = cfg_bvalid === 1'b1;
+      if (cfg_bvalid === 1'b1 && cfg_bready === 1'b1) begin
+        write_responses.push_back(cfg_bresp);
+      end
+      if (cfg_rvalid === 1'b1 && cfg_rready === 1'b1) begin
+        read_done = 1'b1;
+        read_response = cfg_rresp;
+        read_data = cfg_rdata;
+      end
+      cycle++;
+      skew();
+      if (cycle == 1 && first_write && write_cycle > 0 && !(address_taken && data_taken)) begin
+        fail($sformatf("first write not taken by an idle slave (%s)", what));
+      end
+      if (address_taken) begin
+        cfg_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        cfg_wvalid = 1'b0;
+      end
+      if (read_taken) begin
+        cfg_arvalid = 1'b0;
+      end
+
+      // the first response is held, the rest are taken at once
+      if (write_responses.size() > 0) begin
+        cfg_bready = 1'b1;
+      end
+      else if (response_seen) begin
+        held++;
+        if (held >= hold) begin
+          cfg_bready = 1'b1;
+        end
+      end
+      if (cycle == write_cycle) begin
+        raise_write(target, data, 4'hF, 1'b1, 1'b1);
+      end
+      if (cycle == read_cycle) begin
+        cfg_arvalid = 1'b1;
+        cfg_araddr = target;
+      end
+    end
+    cfg_bready = 1'b1;
+
+    if (write_responses.size() < 1 + first_write || !read_done) begin
+      fail($sformatf("%s: %0d write responses, read answered %0b", what, write_responses.size(), read_done));
+      drop_requests();
+      wait_cfg_cycles(axi_timeout);
+    end
+    else if (write_responses[$] !== RESP_OKAY || write_responses[0] !== RESP_OKAY || read_response !== RESP_OKAY) begin
+      fail($sformatf("%s: write responses %0d and %0d, read response %0d", what, write_responses[0],
+                     write_responses[$], read_response));
+    end
+    else if (read_data !== expected) begin
+      fail($sformatf("%s: read gave %08h, expected %08h", what, read_data, expected));
+    end
+  endtask
+
+  // new value for register, unlike both earlier ones
+  function automatic bit [31:0] fresh_value(bit [15:0] address, bit [31:0] old_value, bit [31:0] other);
+    bit [31:0] value;
+    bit [31:0] mask;
+    mask = address == 16'h0004 ? 32'h3 : (address < 16'h1000 ? 32'h1F3F : 32'h0FFFFFFF);
+    do begin
+      value = rnd() & mask;
+    end while (value == old_value || value == other);
+    return value;
+  endfunction
+
+  task automatic run_axi_order();
+    bit [15:0] targets [3];
+    bit [15:0] first_to;
+    bit [31:0] base;
+    bit [31:0] first_data;
+    bit [31:0] data;
+    bit        known;
+
+    targets[0] = start_address(0, 6);
+    targets[1] = extract_address(2, 1, 17);
+    targets[2] = 16'h0004;
+    foreach (targets[index]) begin
+      // both channels and a read together, behind a held response
+      for (int hold = 3; hold <= 10; hold++) begin
+        base = fresh_value(targets[index], 32'h0, 32'h0);
+        cfg_write(targets[index], base);
+        first_to = hold % 2 == 1 ? targets[index] : start_address(1, 9);
+        first_data = fresh_value(first_to, base, program_now.read(first_to, known));
+        data = fresh_value(targets[index], base, first_data);
+        ordered_accesses(1'b1, first_to, first_data, hold, targets[index], data, 1, 1);
+      end
+
+      // a read one or two cycles after a complete write, idle or behind a held response
+      for (int delay = 1; delay <= 2; delay++) begin
+        base = fresh_value(targets[index], 32'h0, 32'h0);
+        cfg_write(targets[index], base);
+        data = fresh_value(targets[index], base, base);
+        ordered_accesses(1'b0, 16'h0, 32'h0, 0, targets[index], data, 0, delay);
+        for (int hold = 3; hold <= 6; hold += 3) begin
+          base = fresh_value(targets[index], 32'h0, 32'h0);
+          cfg_write(targets[index], base);
+          first_data = fresh_value(start_address(1, 9), base, program_now.read(start_address(1, 9), known));
+          data = fresh_value(targets[index], base, base);
+          ordered_accesses(1'b1, start_address(1, 9), first_data, hold, targets[index], data, 1, 1 + delay);
+        end
+      end
+
+      // the same with the slave idle
+      base = fresh_value(targets[index], 32'h0, 32'h0);
+      cfg_write(targets[index], base);
+      data = fresh_value(targets[index], base, base);
+      ordered_accesses(1'b1, start_address(1, 9), 32'h0A07, 0, targets[index], data, 1, 1);
+    end
+    cfg_write(16'h0004, 32'h0);
+    cfg_read_check(16'h0004, 32'h0, 32'hFFFFFFFF, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3310,6 +3483,7 @@ module prs_tb;
       "core_reset_short": run_core_reset_short();
       "depth_mix": run_depth_mix();
       "full_depth": run_full_depth();
+      "axi_order": run_axi_order();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
