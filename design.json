@@ -81,7 +81,8 @@
       "+test=bist_short +sram_short=4",
       "+test=core_reset_short",
       "+test=depth_mix",
-      "+test=axi_order"
+      "+test=axi_order",
+      "+test=bist_status"
     ]
   },
   "spec": "doc/spec.rst",

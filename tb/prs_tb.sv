@@ -139,14 +139,21 @@ module prs_tb;
     end
   end
 
-  // Test clock, asynchronous to both. tck_stopped holds it low.
+  // Test clock, asynchronous to both. tck_stopped holds it low, and
+  // tck_slip stretches one low phase, which moves the test clock against
+  // clk_core; 20 ns is nearly 18 core periods, so it hardly drifts by itself.
   bit      tck_stopped = 1'b0;
+  realtime tck_slip = 0;
 
   initial begin
     #(3.337);
     forever begin
       if (tck_stopped) begin
         wait (!tck_stopped);
+      end
+      if (tck_slip > 0) begin
+        #(tck_slip);
+        tck_slip = 0;
       end
       tck = 1'b1;
       #(10.0);
@@ -3459,6 +3466,217 @@ module prs_tb;
     cfg_read_check(16'h0004, 32'h0, 32'hFFFFFFFF, 1'b0);
   endtask
 
+  // ---- STATUS around the end of a memory BIST run ----
+
+  // core cycle of the last Update-DR, where the BIST request changes
+  longint update_cycle = 0;
+
+  always @(negedge tck) begin
+    if (tap_state == TAP_UPDATE_DR) begin
+      update_cycle = core_cycle;
+    end
+  end
+
+  // STATUS read back to back from the clk_cfg edge at core cycle first_read
+  // (0: at once) until reads_after reads past the first one with BIST_HOLD
+  // clear. The core cycle of each read's address handshake is kept.
+  longint    status_cycles [$];
+  bit [31:0] status_values [$];
+
+  task automatic status_stream(longint first_read, int reads_after);
+    longint    pending [$];
+    bit        taken;
+    bit        answered;
+    bit [1:0]  response;
+    bit [31:0] data;
+    bit        hold_seen;
+    int        after;
+    int        cycles;
+    status_cycles.delete();
+    status_values.delete();
+    hold_seen = 1'b0;
+    after = -1;
+    cycles = 0;
+    @(posedge clk_cfg);
+    skew();
+    while (core_cycle < first_read - 2) begin
+      @(posedge clk_cfg);
+      skew();
+    end
+    cfg_arvalid = 1'b1;
+    cfg_araddr = 16'h0008;
+    while ((after != 0 || pending.size() > 0) && cycles < 8000) begin
+      @(posedge clk_cfg);
+      taken = cfg_arvalid === 1'b1 && cfg_arready === 1'b1;
+      answered = cfg_rvalid === 1'b1 && cfg_rready === 1'b1;
+      response = cfg_rresp;
+      data = cfg_rdata;
+      cycles++;
+      skew();
+      if (taken) begin
+        pending.push_back(core_cycle);
+      end
+      if (answered && pending.size() > 0) begin
+        if (response !== RESP_OKAY) begin
+          fail($sformatf("STATUS read during memory BIST: response %0d", response));
+        end
+        status_cycles.push_back(pending.pop_front());
+        status_values.push_back(data);
+        hold_seen |= data[4];
+        if (after > 0) begin
+          after--;
+        end
+        else if (after < 0 && hold_seen && !data[4]) begin
+          after = reads_after;
+        end
+      end
+      if (after == 0) begin
+        cfg_arvalid = 1'b0;
+      end
+    end
+    cfg_arvalid = 1'b0;
+    if (cycles >= 8000) begin
+      fail("STATUS reads never saw the end of the memory BIST run");
+    end
+  endtask
+
+  // first core cycle in which in_ready is high again after the run
+  longint bist_end_cycle = -1;
+
+  task automatic watch_bist_end();
+    bit low_seen = 1'b0;
+    bist_end_cycle = -1;
+    while (bist_end_cycle < 0) begin
+      @(posedge clk_core);
+      skew();
+      if (in_ready !== 1'b1) begin
+        low_seen = 1'b1;
+      end
+      else if (low_seen) begin
+        bist_end_cycle = core_cycle;
+      end
+    end
+  endtask
+
+  // One run on the idle block. trst_n drops the request of the last run,
+  // so that writing 1 gives a new rising edge. Every read from the first
+  // with BIST_HOLD set on must show BIST_HOLD or PROGRAMS_LOST. Reads start
+  // at once when end_latency is 0, and otherwise so that one lands on the
+  // core cycle aim after the expected end (Update-DR plus end_latency).
+  // covered gets the offset of every read from the end, taken from in_ready
+  // when the block is not paused.
+  task automatic bist_status_run(bit paused, longint end_latency, ref int aims [$], ref bit covered [int]);
+    int     first_hold;
+    longint end_cycle;
+    longint target;
+    longint offset;
+    cfg_write(16'h0004, paused ? 32'h2 : 32'h0);
+    cfg_write(16'h0008, 32'h08);
+    cfg_read_check(16'h0008, 32'h01, 32'h1F, 1'b0);
+    @(negedge tck);
+    #(3.0);
+    trst_n = 1'b0;
+    #(6.0);
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    fork
+      begin
+        set_mbist_request(1'b1);
+        @(posedge clk_cfg);
+        skew();
+        target = 0;
+        if (end_latency > 0) begin
+          // reads come every ten core cycles, and only on clk_cfg edges
+          end_cycle = update_cycle + end_latency;
+          foreach (aims[index]) begin
+            if ((end_cycle + aims[index]) % 2 == core_cycle % 2) begin
+              target = end_cycle + aims[index];
+              aims.delete(index);
+              break;
+            end
+          end
+          if (target == 0) begin
+            target = end_cycle + (end_cycle - core_cycle) % 2;
+          end
+          target -= 40;
+        end
+        status_stream(target, 4);
+      end
+      if (!paused) begin
+        watch_bist_end();
+      end
+    join
+
+    end_cycle = paused ? update_cycle + end_latency : bist_end_cycle;
+    first_hold = -1;
+    foreach (status_values[index]) begin
+      offset = status_cycles[index] - end_cycle;
+      if (first_hold < 0 && status_values[index][4]) begin
+        first_hold = index;
+      end
+      if (first_hold >= 0 && status_values[index][4:3] == 2'b00) begin
+        fail($sformatf("STATUS %02h with neither BIST_HOLD nor PROGRAMS_LOST, read %0d core cycles from the end %s",
+                       status_values[index], offset, paused ? "(paused)" : "(in_ready rising)"));
+      end
+      if (offset >= -8 && offset <= 8) begin
+        covered[offset] = 1'b1;
+      end
+    end
+    if (first_hold < 0) begin
+      fail("no STATUS read showed BIST_HOLD during the memory BIST run");
+    end
+    program_now = program_now.copy();
+    program_now.forget_extract();
+  endtask
+
+  // Reads are aimed at every core cycle from 8 before to 8 after the end
+  // of the run. They come every ten core cycles on clk_cfg edges, so
+  // every run after the first stretches tck by one core period, which moves
+  // the run by one core cycle against clk_cfg, and each run takes an aim
+  // of the parity that it then has. The first run, read from its start,
+  // gives the time from Update-DR to the end.
+  task automatic bist_status_runs(bit paused, ref longint end_latency);
+    int aims [$];
+    bit covered [int];
+    int runs;
+    int missing;
+    string what;
+    for (int aim = -4; aim <= 5; aim++) begin
+      aims.push_back(aim);
+    end
+    runs = 0;
+    missing = 17;
+    what = paused ? "paused" : "not paused";
+    while (missing > 0 && runs < 16) begin
+      if (runs > 0) begin
+        tck_slip = period_ns;
+      end
+      bist_status_run(paused, end_latency, aims, covered);
+      if (end_latency == 0) begin
+        end_latency = bist_end_cycle - update_cycle;
+        $display("memory BIST ends %0d core cycles after Update-DR", end_latency);
+      end
+      runs++;
+      missing = 0;
+      for (int offset = -8; offset <= 8; offset++) begin
+        missing += !covered.exists(offset);
+      end
+    end
+    $display("STATUS reads around the end of memory BIST, %s: %0d runs, %0d of 17 core cycles covered", what,
+             runs, 17 - missing);
+    if (missing > 0) begin
+      fail($sformatf("%0d core cycles around the end of memory BIST (%s) had no STATUS read", missing, what));
+    end
+  endtask
+
+  task automatic run_bist_status();
+    longint end_latency = 0;
+    bist_status_runs(1'b0, end_latency);
+    bist_status_runs(1'b1, end_latency);
+    cfg_write(16'h0004, 32'h0);
+    cfg_read_check(16'h0008, 32'h09, 32'h1F, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3484,6 +3702,7 @@ module prs_tb;
       "depth_mix": run_depth_mix();
       "full_depth": run_full_depth();
       "axi_order": run_axi_order();
+      "bist_status": run_bist_status();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
