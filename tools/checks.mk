@@ -50,3 +50,59 @@ $(POWER_DIR)/%.vcd: $(POWER_NETLIST) $(CELL_MODELS) $(call stamp,activity,tb/prs
 	$(call check_sim,$(POWER_DIR)/$*.log,$(POWER_NETLIST) -v $(CELL_MODELS) $(MACRO_MODELS) -y tb +libext+.sv -Itb \
 		$(BENCH_FILES) tb/prs_dump.sv --top prs_tb --top prs_dump +test=$* +dump_vcd=$@.part)
 	mv $@.part $@
+
+# Four-state reset with one-cycle resets from power-up (+short_reset), then
+# the same from random power-up values, where a flop without reset can
+# start a memory BIST run. The RTL takes random values from the simulator's
+# two-state mode and a netlist from its cells' initial state.
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8
+
+define short_reset_runs
+	@mkdir -p $(RESET_DIR)
+	@status=0; \
+	$(CHECK_SIM) $(2) +short_reset > $(RESET_DIR)/$(1).log 2>&1 || status=1; \
+	echo "four-state: $$(grep -h 'RESET' $(RESET_DIR)/$(1).log | head -n 2)"; \
+	for seed in $(RESET_SEEDS); do \
+		$(CHECK_SIM) $(3)$$seed $(2) +short_reset > $(RESET_DIR)/$(1)_$$seed.log 2>&1 || status=1; \
+		echo "random start $$seed: $$(grep -h 'RESET' $(RESET_DIR)/$(1)_$$seed.log | head -n 2)"; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: reset_sim_short_rtl reset_sim_short_netlist
+reset_sim_short_rtl: $(CELL_MODELS)
+	$(call short_reset_runs,short_rtl,$(RTL_FILES) -v $(CELL_MODELS) $(MACRO_MODELS) tb/prs_reset_tb.sv --top prs_reset_tb,--two-state-module prs --two-state=random:)
+
+reset_sim_short_netlist: $(RESET_NETLIST) $(CELL_MODELS)
+	$(call short_reset_runs,short_netlist,$(RESET_NETLIST) -v $(CELL_MODELS) $(MACRO_MODELS) tb/prs_reset_tb.sv --top prs_reset_tb,-initreg random:)
+
+# Bench runs that design.json cannot give: the one-cycle resets from random
+# power-up values, and the throughput runs with ENGINES engines built
+# (make bench_engines ENGINES=3)
+BENCH_DIR = $(CHECKS_BUILD)/bench
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_SIM_FILES = $(RTL_FILES) -v $(CELL_MODELS) $(MACRO_MODELS) -Itb $(BENCH_FILES) --top prs_tb
+
+.PHONY: bench_random_start bench_engines
+bench_random_start: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@status=0; \
+	for seed in $(BENCH_SEEDS); do \
+		$(CHECK_SIM) --two-state-module prs --two-state=random:$$seed $(BENCH_SIM_FILES) +test=core_reset_short \
+			> $(BENCH_DIR)/random_start_$$seed.log 2>&1 || status=1; \
+		grep -q '^BENCH PASS' $(BENCH_DIR)/random_start_$$seed.log || status=1; \
+		echo "random start $$seed: $$(grep -h -m 1 '^BENCH FAIL t=\|^BENCH PASS' $(BENCH_DIR)/random_start_$$seed.log)"; \
+	done; \
+	exit $$status
+
+bench_engines: $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	@status=0; \
+	for test in full_depth depth_mix; do \
+		$(CHECK_SIM) +define+PRS_ENGINES=$(ENGINES) $(BENCH_SIM_FILES) +test=$$test \
+			> $(BENCH_DIR)/engines$(ENGINES)_$$test.log 2>&1 || status=1; \
+		grep -q '^BENCH PASS' $(BENCH_DIR)/engines$(ENGINES)_$$test.log || status=1; \
+		echo "$(ENGINES) engines, $$test:"; \
+		grep -h 'heads per cycle\|^BENCH' $(BENCH_DIR)/engines$(ENGINES)_$$test.log | grep -v '^BENCH FAIL t=' | head -n 12; \
+	done; \
+	exit $$status
