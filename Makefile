@@ -44,6 +44,8 @@ ci_model:
 
 ci_function:
 	signoff run signoff/prs.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+	$(MAKE) --no-print-directory reset_sim_short_rtl bench_random_start
+	$(MAKE) --no-print-directory bench_engines ENGINES=3
 
 ci_flow: place
 
@@ -81,6 +83,9 @@ own_checks: final_files
 	$(MAKE) --no-print-directory scan_sim scan_sim_bad_case
 	$(MAKE) --no-print-directory reset_sim_netlist RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset_sim_bad_case
+	$(MAKE) --no-print-directory reset_sim_short_netlist RESET_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory bench_random_start
+	$(MAKE) --no-print-directory bench_engines ENGINES=3
 	$(MAKE) --no-print-directory slvt_share
 	$(MAKE) --no-print-directory slvt_share_bad_case
 	$(MAKE) --no-print-directory power_ratio
