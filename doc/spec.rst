@@ -110,16 +110,26 @@ and the engine reads the two beats of its next head in two of the other six.
 
 The engine loads the next head into one of its two head registers while it
 parses the current head from the other, so parses of eight transitions follow
-each other with no idle cycle. The extract stage runs one to two cycles behind
-the loop. When a parse ends, its containers, mask and error move to the engine's
-hold register, and the output FIFO writes them into the head's reorder slot.
-The output FIFO port writes on even cycles, serving the engines in turn (one
-write slot in eight cycles for each engine, exactly its rate at full depth), and
-reads on odd cycles for the output register. The order tracker releases slots
-in arrival order.
+each other with no idle cycle. A head register is free for the next load as
+soon as the last transition of its head has left the loop, so the load's two
+reads have four cycles before the current parse ends, beside at most two
+arrival writes. The extract stage runs one to two cycles behind the loop, and
+a load waits while the extract stage still copies fields from its register. When a parse
+ends, its containers, mask and error move to the engine's hold register, and
+the output FIFO writes them into the head's reorder slot.
 
-Throughput is one head in eight cycles per engine, so with four engines one
-head every two cycles: 450 Mpps at 900 MHz. That is also the input's ceiling of
+The output FIFO port writes on even cycles and reads on odd cycles for the
+output register. Each even cycle belongs to one engine in turn, which is sure of
+one write in eight cycles, exactly its rate at full depth. When that engine's
+hold register is empty, the next engine after it with a full hold register takes
+the write, and a hold register takes its next vector in the cycle in which it is
+written. A short parse right behind a long one therefore waits only for a write,
+and the engine catches up in the turns of the others. The order tracker releases
+slots in arrival order.
+
+Throughput is one head in eight cycles per engine for any mix of parse depths,
+so with four engines one head every two cycles: 450 Mpps at 900 MHz (337.5 Mpps
+with three). That is also the input's ceiling of
 two beats per head. A 96-byte packet takes (96 + 20) x 8 = 928 bit times on the
 wire with preamble and gap, so 400 Gb/s carries at most 431 Mpps, which the
 block sustains for packets of 96 bytes and more. Every stage runs at exactly its
@@ -285,7 +295,8 @@ Memories
    * - fakeram7_64x256
      - 2
      - u_out_fifo.u_sram_lo, _hi
-     - Even cycles write, engines in turn, and odd cycles read.
+     - Even cycles write, the engine in turn first and otherwise the next with
+       a full hold register, and odd cycles read.
 
 The extract word holds two 14-bit field descriptors and is addressed by
 {bank, row}. The kit ships no simulation model for these macros, so the project
