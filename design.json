@@ -80,9 +80,7 @@
       "+test=mbist",
       "+test=bist_short +sram_short=4",
       "+test=core_reset_short",
-      "+test=depth_mix",
-      "+test=axi_order",
-      "+test=bist_status"
+      "+test=depth_mix"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3695,8 +3695,14 @@ module prs_tb;
       "endings":  run_endings();
       "resets":   run_resets();
       "update":   run_update();
-      "axi":      run_axi();
-      "mbist":    run_mbist();
+      "axi": begin
+        run_axi();
+        run_axi_order();
+      end
+      "mbist": begin
+        run_mbist();
+        run_bist_status();
+      end
       "bist_short": run_bist_short();
       "core_reset_short": run_core_reset_short();
       "depth_mix": run_depth_mix();
