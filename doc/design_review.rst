@@ -9,6 +9,15 @@ written. A second set of cases (S1 to S5) was found later by reading the plan
 and the requirements. The last column names the test or run that covers the
 case, and the section Results gives the outcome.
 
+Two throughput losses (T1, T2) were found at the ports after release 1.2.1.
+Their fix changes the output FIFO's write schedule and the release of a head
+register, so the changed RTL was reviewed in the same way, by working cases
+through it in simulation: mixed depths, framing errors, back-pressure, rule
+commits and program accesses in traffic, and a monitor for fields copied from
+the wrong head. It found no failing case. Its one risk, the write grant that
+now reaches the head buffer's SRAM enable through the engine's hold, is a
+timing path that sign-off times.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -175,6 +184,30 @@ case, and the section Results gives the outcome.
      - medium
      - One start entry per port and bank, read at arrival with the bank.
      - bench run update (start entries differ between banks)
+   * - T1
+     - Every eighth head ends at once (start state ACCEPT) and the rest take
+       eight transitions. The engine that gets the short heads finishes two
+       parses close together, the second vector waits while the hold register
+       waits for its engine's write turn, and the engine stalls. Its later turns
+       pass with an empty hold register and are lost: 0.43 heads per cycle in
+       one start phase of eight.
+     - high
+     - The turn's engine keeps priority, and a write that it doesn't need goes
+       to the next engine with a full hold register. The hold register takes
+       its next vector in the cycle in which it is written.
+     - bench run depth_mix (every start phase, short heads every 3rd, 5th and
+       8th head)
+   * - T2
+     - Three engines with heads back to back: a head register was released
+       three to four cycles after its parse ended, and arrival writes go first
+       at the head buffer's port, so the next head's load ended after the
+       current parse in about 8% of cycles: 0.341 heads per cycle against
+       0.375.
+     - medium
+     - The register is free once its head's last transition has left the loop.
+       The load's reads wait while the extract stage still copies fields from
+       it.
+     - make bench_engines ENGINES=3 (full_depth and depth_mix runs)
 
 Results
 -------
