@@ -53,7 +53,8 @@ Head input
      - description
    * - in_valid
      - in
-     - A beat is offered.
+     - A beat is offered. in_valid may fall, and the beat may change, before the
+       beat is taken.
    * - in_ready
      - out
      - The block takes the beat in any cycle in which in_valid and in_ready are
@@ -86,10 +87,13 @@ in_sop decides the framing:
 in_ready is low while the block is paused or held for memory BIST (from the
 next head boundary on), while the engine that is due for the next head has no
 free head slot, and while all 64 reorder slots are taken. A slot is taken at
-beat 0 and freed when the head's vector is taken at the output, so with full
-slots in_ready can drop between the two beats of a head. It never drops there
-for pause or BIST. With four engines an engine never holds more than 16 heads,
-so its head slots never stop the input.
+beat 0 and freed when the head's vector is taken at the output, and in_ready
+shows a freed slot up to two cycles after that handshake. With full slots
+in_ready can therefore drop between the two beats of a head. It never drops
+there for pause or BIST. A beat with in_sop in place of beat 1 starts a new
+head even while PAUSE or a BIST drain waits, so these take effect after the
+first head that has both beats. With four engines an engine never holds more
+than 16 heads, so its head slots never stop the input.
 
 Header vector output
 --------------------
@@ -290,15 +294,16 @@ writes. Every register resets to zero on rst_core_n, counters included.
        drops at the next head boundary.
    * - 0x0008
      - STATUS
-     - RO, bit 3 W1C
+     - RO except bit 3 (W1C)
      - [0] IDLE: no head in flight and none open. [1] BANK0_BUSY, [2] BANK1_BUSY:
        some head in flight took that bank. [3] PROGRAMS_LOST: set at the end of
        every memory BIST run, cleared by writing 1. [4] BIST_HOLD: memory BIST
-       holds the block.
+       holds the block. A head is in flight from its beat 0 handshake until its
+       vector is taken at the output. A write is answered OKAY.
    * - 0x000C
      - ENGINES
      - RO
-     - Number of parse engines (4).
+     - Number of parse engines built (4).
    * - 0x0010
      - HEADS_IN
      - RO
