@@ -258,10 +258,13 @@ address and 32-bit data. All ports start with ``cfg_``.
      - cfg_rvalid (out), cfg_rready (in), cfg_rdata[31:0] (out), cfg_rresp[1:0] (out)
 
 The slave serves one access at a time. Write address and write data may come
-in either order or together. When a complete write and a read are presented in
-the same cycle, the write is done first, so a read of the same address returns
-the new value. Responses are OKAY (0) or SLVERR (2), and read data is zero with
-SLVERR. An access gets SLVERR and has no effect when:
+in either order or together. Accesses start in the order in which the slave
+accepted them, a write once both its address and its data are accepted and
+before a read accepted in the same cycle, and each starts only after the master
+has taken the response of the one before. A read of the address that such a
+write names therefore returns the new value. Responses are OKAY (0) or SLVERR
+(2), and read data is zero with SLVERR. An access gets SLVERR and has no effect
+when:
 
 - its address is not in the map below, or not a multiple of 4
 - it is a write with any byte strobe low (only whole words are written)
@@ -478,8 +481,10 @@ Resets
        and in_ready is high in the first cycle after it rises.
      - The AXI4-Lite slave answers every access with SLVERR while the core is in
        reset. An access pending in the core when the reset comes is answered with
-       SLVERR, also for a reset of one clk_core cycle. The test access port is
-       unaffected.
+       SLVERR, also for a reset of one clk_core cycle, and an extract program
+       write cut off so takes effect completely or not at all. An access is
+       pending in the core from its start until the slave gives its response.
+       The test access port is unaffected.
    * - rst_cfg_n
      - The AXI4-Lite slave returns to idle, and a response that was due is lost.
        cfg_awready, cfg_wready and cfg_arready are low while it is low and high
@@ -492,16 +497,19 @@ Resets
      - A running BIST run goes on. Traffic and configuration are unaffected.
 
 After rst_core_n rises, an access that the slave starts in the first clk_cfg
-cycle gets SLVERR and has no effect. The slave starts an access when its
-address (and, for a write, its data) is there and no earlier access is still
-waiting for its response, so an access accepted behind a pending one starts
-only once that one is answered. From the fourth clk_cfg cycle after
-the release every access is served normally, and in between either outcome
-can occur. A beat offered in the first clk_core cycle after release is accepted
-(in_ready is high). After rst_cfg_n rises, an access in the first clk_cfg cycle
-is accepted and served normally. A beat that is offered in the cycle in which
-rst_core_n is first sampled low is not taken, since in_ready is already low in
-that cycle.
+cycle gets SLVERR and has no effect. From the fourth clk_cfg cycle after the
+release every access is served normally, and in between either outcome can
+occur. Cycles count from the first clk_core edge that samples rst_core_n high,
+and the first clk_cfg cycle is the one that begins at or after that edge. When
+an access starts is given under `Configuration port`_. A beat offered in the
+first clk_core cycle after release is accepted (in_ready is high). A beat that
+is offered in the cycle in which rst_core_n is first sampled low is not taken,
+since in_ready is already low in that cycle.
+
+After rst_cfg_n rises, an access in the first clk_cfg cycle is accepted and
+served normally. If the reset cut off an extract program access that still
+waits for its engine, the core starts the next access only when that one has
+ended, so a counter read then samples later.
 
 Requests that meet
 ------------------
@@ -535,7 +543,7 @@ Requests that meet
    * - MBIST start under traffic
      - As PAUSE, then the block drains and the run starts. Extract program
        accesses get SLVERR from the start request until done.
-   * - A read and a write to one register in one cycle
+   * - A write and a read to one register, accepted in one cycle
      - The write is done first.
    * - A counter event in the cycle of a counter read
      - The read returns the value before the event.
