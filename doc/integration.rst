@@ -337,8 +337,9 @@ it is the macros' power from views scaled to the specification's 3.5 and
 under the sustained workload (own check, run release_1_2_1), against 26.5
 and 21.0 mW in release 1.1. Memory BIST runs at speed and accesses every macro in every cycle,
 where the virus leaves some port cycles free: its macros draw 38.1 of its
-52.7 mW (``make ir_mbist``, over the 1,287 cycles of the March run), and its
-worst VDD drop sits at engine 0's extract program too. Release 1.2.1 has
+52.7 mW (``make ir_mbist``, over the 1,287 cycles from the one after the
+last vector's handshake to in_ready rising), and its worst VDD drop sits at
+engine 0's extract program too. Release 1.2.1 has
 no hand-off (release notes), so the files that the chip holds are still
 those of release 1.1, whose figures the release notes give.
 
@@ -443,9 +444,9 @@ trst_n or Test-Logic-Reset. Registers shift least significant bit first.
    * - 1001
      - MBIST_STATUS
      - BIST status
-     - 16
-     - [0] done, [1] any macro failed, [15:2] one fail bit per macro, all
-       zero while done is 0
+     - 3 x ENGINES + 4 (16 with four engines)
+     - [0] done, [1] any macro failed, then one fail bit per macro, all zero
+       while done is 0
    * - 1111 and all others
      - BYPASS
      - bypass
@@ -453,10 +454,11 @@ trst_n or Test-Logic-Reset. Registers shift least significant bit first.
      - 0
 
 The IDCODE value decodes as version 0, part number 0xA510 and manufacturer
-code 0. The fail bits are in macro order: bits 2 to 9 are the low and high
-head SRAMs of engines 0 to 3 (engine 0 low at bit 2), bits 10 to 13 the
-extract programs of engines 0 to 3, and bits 14 and 15 the low and high
-output FIFO SRAMs.
+code 0. The fail bits are in macro order: the low and high head SRAMs of each
+engine, the extract program of each engine, then the low and high output FIFO
+SRAMs. With four engines, bits 2 to 9 are the head SRAMs (engine 0 low at
+bit 2), bits 10 to 13 the extract programs and bits 14 and 15 the output
+FIFO.
 
 Memory BIST
 -----------
@@ -473,7 +475,7 @@ words and then with alternating bits. The chip runs it through the TAP:
    program accesses over AXI4-Lite get SLVERR until it ends.
 3. Load MBIST_STATUS and repeat Capture-DR and Shift-DR until bit 0 (done)
    reads 1. done reaches tck through a two-flop synchronizer.
-4. Read bit 1 and bits 15:2 from the same capture.
+4. Read bit 1 and the fail bits from the same capture.
 5. Rewrite the extract programs over AXI4-Lite and clear
    STATUS.PROGRAMS_LOST by writing 1. Rules and start entries are flops and
    are kept.
@@ -481,15 +483,14 @@ words and then with alternating bits. The chip runs it through the TAP:
 trst_n does not stop a run. rst_core_n stops it and clears done and the fail
 bits.
 
-A run takes 1,287 clk_core cycles from the drained block to in_ready rising,
-about 1.43 us at 900 MHz, as the bench run mbist measured it in release_1_0 on
-the RTL and on both netlists. The figure follows from the sequencer. March
-C- has six elements with one, two, two, two, two and one operation per word,
-so ten operations on each of 64 words take 640 cycles per background and
-1,280 for both. The sequencer adds a few cycles to leave the drain and to
-collect the last reads into the fail bits. The drain before the run depends
-on the traffic and on out_ready, and the TAP accesses add their own tck
-cycles.
+The length of a run in clk_core cycles is given in the interface document
+(section Memory BIST), about 1.43 us at 900 MHz. It follows from the
+sequencer. March C- has six elements with one, two, two, two, two and one
+operation per word, so ten operations on each of 64 words take 640 cycles
+per background and 1,280 for both. The sequencer adds a few cycles to leave
+the drain and to collect the last reads into the fail bits. The drain before
+the run depends on the traffic and on out_ready, and the TAP accesses add
+their own tck cycles.
 
 Hand-off files
 --------------

@@ -440,10 +440,11 @@ Test-Logic-Reset it holds IDCODE.
        request starts a run.
    * - 1001
      - MBIST_STATUS
-     - 16 bits, captured: [0] done, [1] any macro failed, [15:2] fail bit of each
-       macro (in order: head SRAMs lo and hi of engines 0 to 3, extract programs
-       of engines 0 to 3, output FIFO lo and hi). The fail bits read as zero while
-       done is 0.
+     - 3 x ENGINES + 4 bits (16 with four engines), captured: [0] done, [1] any
+       macro failed, then one fail bit per macro in this order: the head SRAMs lo
+       and hi of each engine from engine 0 on, the extract program of each
+       engine, the output FIFO lo and hi. The fail bits read as zero while done
+       is 0.
    * - 1111 and all others
      - BYPASS
      - 1 bit, captures 0.
@@ -457,13 +458,19 @@ then the run starts on all 14 SRAMs at once. During the run in_ready and
 out_valid are low. The run is March C- (up(w0); up(r0, w1); up(r1, w0);
 down(r0, w1); down(r1, w0); up(r0)) twice, first with solid words (all zeros,
 all ones) and then with alternating bits (0101 and 1010), so that shorts and
-coupling between neighbouring bits of a word are found. At the end, done is
-set, the fail bits are final, STATUS.PROGRAMS_LOST is set and traffic resumes.
-Rules and start entries are flops and are kept. The extract programs, head
-buffers and output FIFO are overwritten. A rising edge of the start request
-during a run is ignored, and trst_n does not stop a run. rst_core_n stops it
-and clears done and the fail bits. A run takes about 1,300 clk_core cycles
-after the block has drained.
+coupling between neighbouring bits of a word are found. At the end, in one
+clk_core cycle, done is set, the fail bits are final, STATUS.PROGRAMS_LOST is
+set and STATUS.BIST_HOLD clears, and in_ready rises one cycle later. Rules
+and start entries are flops and are kept. The extract programs, head buffers
+and output FIFO are overwritten. A rising edge of the start request during a
+run is ignored, and trst_n does not stop a run. rst_core_n stops it and clears
+done and the fail bits.
+
+A run takes 1,288 clk_core cycles from the handshake of the last vector in
+flight, or 1,286 from the request on an idle block, to in_ready rising,
+whichever ends later. The count runs from the edge of the handshake, or from
+the first clk_core edge that sees the synchronized request, to the edge at
+which in_ready rises.
 
 Resets
 ------
@@ -548,4 +555,6 @@ Requests that meet
    * - A counter event in the cycle of a counter read
      - The read returns the value before the event.
    * - STATUS.PROGRAMS_LOST write of 1 at the end of a run
-     - The bit ends set: setting wins over clearing.
+     - A write of 1 that the core executes in the cycle in which the run sets
+       the bit leaves it set. The core executes a write at the same delay after
+       its handshake at which a read takes the counters' values.

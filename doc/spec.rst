@@ -175,8 +175,8 @@ balanced to clk_core's insertion at the crossing flops.
 
 tck is asynchronous. The BIST start request crosses into clk_core through a
 two-flop synchronizer, and the done flag crosses back the same way. The fail
-bits are frozen before done rises and are read only while the synchronized done
-is set.
+bits are final when done rises and are read only while the synchronized done is
+set.
 
 Both trees start at the north-west corner, where the clock pins are. They are
 built of LVT buffers with a skew bound of 30 ps, and their trunks and the SRAM
