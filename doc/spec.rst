@@ -139,7 +139,9 @@ testbench measures it as FIGURE mpps in the workload and power-virus runs.
 The reorder buffer has 64 slots. At 0.5 heads per cycle this covers 128 cycles
 from arrival to release, against a parse latency of about 30 cycles at full
 depth (two beats in, buffer read, eight transitions, extract, FIFO write slot,
-release), so the slots run out only under output back-pressure.
+release), so the slots run out only under output back-pressure, or when rule
+commits and extract program accesses hold the engines while full-depth heads
+arrive at the input's ceiling, since a held cycle is not made up.
 
 Clocks, resets and modes
 ------------------------
