@@ -355,10 +355,10 @@ writes. Every register resets to zero on rst_core_n, counters included.
 
 Counters count up by one per event and wrap at 2^32. An event is counted
 one cycle after its handshake, so a read in the same cycle returns the value
-before it. A read takes the counters' values three clk_core cycles after its
-read address is accepted: a vector taken in that cycle or later is counted in
-the next read. STATUS.IDLE reads 0 in the first cycle after rst_core_n is
-released.
+before it. A read that no earlier access holds up takes the counters' values
+three clk_core cycles after its read address is accepted: a vector taken in
+that cycle or later is counted in the next read. STATUS.IDLE reads 0 in the
+first cycle after rst_core_n is released.
 
 NO_MATCHES stands from release 1.1 on. Software reads it beside PARSE_ERRORS
 to tell a rule table that lacks a row for some traffic from short or
