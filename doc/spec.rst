@@ -110,13 +110,13 @@ and the engine reads the two beats of its next head in two of the other six.
 
 The engine loads the next head into one of its two head registers while it
 parses the current head from the other, so parses of eight transitions follow
-each other with no idle cycle. A head register is free for the next load as
-soon as the last transition of its head has left the loop, so the load's two
-reads have four cycles before the current parse ends, beside at most two
-arrival writes. The extract stage runs one to two cycles behind the loop, and
-a load waits while the extract stage still copies fields from its register. When a parse
-ends, its containers, mask and error move to the engine's hold register, and
-the output FIFO writes them into the head's reorder slot.
+each other with no idle cycle. A head register is free for the next load as soon
+as the last transition of its head has left the loop, so the load's two reads
+have four cycles before the current parse ends, beside at most two arrival
+writes. The extract stage runs one to two cycles behind the loop, and a load
+waits while the extract stage still copies fields from its register. When a
+parse ends, its containers, mask and error move to the engine's hold register,
+and the output FIFO writes them into the head's reorder slot.
 
 The output FIFO port writes on even cycles and reads on odd cycles for the
 output register. Each even cycle belongs to one engine in turn, which is sure of
@@ -128,13 +128,14 @@ and the engine catches up in the turns of the others. The order tracker releases
 slots in arrival order.
 
 Throughput is one head in eight cycles per engine for any mix of parse depths,
-so with four engines one head every two cycles: 450 Mpps at 900 MHz (337.5 Mpps
-with three). That is also the input's ceiling of
-two beats per head. A 96-byte packet takes (96 + 20) x 8 = 928 bit times on the
-wire with preamble and gap, so 400 Gb/s carries at most 431 Mpps, which the
-block sustains for packets of 96 bytes and more. Every stage runs at exactly its
-rate under the full-depth load, so no cycle may be lost in steady state. The
-testbench measures it as FIGURE mpps in the workload and power-virus runs.
+so with four engines one head every two cycles: 450 Mpps at 900 MHz, which is
+also the input's ceiling of two beats per head. Three engines give 337.5 Mpps. A
+96-byte packet takes (96 + 20) x 8 = 928 bit times on the wire with preamble and
+gap, so 400 Gb/s carries at most 431 Mpps, which the block sustains for packets
+of 96 bytes and more. Every stage runs at exactly its rate under the full-depth
+load, so no cycle may be lost in steady state. The testbench measures it as
+FIGURE mpps in the workload and power-virus runs, and its depth_mix run holds it
+at every start phase with short parses mixed in.
 
 The reorder buffer has 64 slots. At 0.5 heads per cycle this covers 128 cycles
 from arrival to release, against a parse latency of about 30 cycles at full
