@@ -262,9 +262,10 @@ in either order or together. Accesses start in the order in which the slave
 accepted them, a write once both its address and its data are accepted and
 before a read accepted in the same cycle, and each starts only after the master
 has taken the response of the one before. A read of the address that such a
-write names therefore returns the new value. Responses are OKAY (0) or SLVERR
-(2), and read data is zero with SLVERR. An access gets SLVERR and has no effect
-when:
+write names therefore returns the new value. cfg_arready is low while a
+complete write is held, from the cycle after both its address and its data are
+accepted to the cycle in which the master takes its response. Responses are OKAY (0) or SLVERR (2), and read data is zero with
+SLVERR. An access gets SLVERR and has no effect when:
 
 - its address is not in the map below, or not a multiple of 4
 - it is a write with any byte strobe low (only whole words are written)
