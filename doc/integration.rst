@@ -10,9 +10,9 @@ controls and the TAP. Port formats and registers are in the interface
 document, and the reasons behind the floorplan and the clocking in the
 specification.
 
-The measured figures in these notes come from the layout of release 1.2.1
-(runs power_1 and release_1_2_1) where they name it, and from release_1_0
-for the pins, which every release since has kept.
+The measured figures in these notes come from the layout of release 1.3
+(run release_1_3) where they name it, and from release_1_0 for the pins,
+which every release since has kept.
 
 Outline and pins
 ----------------
@@ -213,7 +213,7 @@ Budgets count from the mean clock arrival at the block's registers. The
 minimum delay outside is 0 ps on all ports. Inputs are assumed driven by a
 BUFx2, and outputs see 10 fF at the block's edge.
 
-.. list-table:: Worst slack of release 1.2.1 (ps)
+.. list-table:: Worst slack of release 1.3 (ps)
    :header-rows: 1
 
    * - check
@@ -221,23 +221,23 @@ BUFx2, and outputs see 10 fF at the block's edge.
      - TT
      - FF
    * - setup, func and mbist
-     - +49.9
-     - +143.8
-     - +164.9
+     - +52.0
+     - +147.4
+     - +167.6
    * - setup, shift
-     - +734.4
-     - +851.9
-     - +917.7
+     - +778.2
+     - +887.9
+     - +951.9
    * - hold, all modes
-     - +19.2
-     - +13.6
-     - +6.2
+     - +24.2
+     - +16.4
+     - +5.6
 
 The worst setup path at SS is the transition loop inside engine 3
-(loop_key[12] to loop_key[9]). At TT and FF it is the feed-through from
-rst_core_n to out_valid. The worst hold at FF is a scan link inside engine
-2's head register, which counts in every mode because the flop's scan input
-keeps its hold check.
+(loop_key[13] to loop_key[1]). At TT and FF it is the feed-through from
+rst_core_n to out_valid. The worst hold at FF is the scan link from the
+order tracker into the output register (out_data[257]), which counts in
+every mode because the flop's scan input keeps its hold check.
 
 Power
 -----
@@ -304,7 +304,7 @@ points. Static drop scales with current, so the share is 2.4% at the virus
 power itself. The chip's network up to the bumps takes the rest of the chip's
 budget.
 
-.. list-table:: Static IR drop of release 1.2.1
+.. list-table:: Static IR drop of release 1.3
    :header-rows: 1
 
    * - power
@@ -312,20 +312,20 @@ budget.
      - VSS
      - limit
    * - virus power, 51.0 mW
-     - 1.28% (8.04 mV)
-     - 0.95% (6.00 mV)
+     - 1.27% (7.99 mV)
+     - 1.00% (6.33 mV)
      - 2.4%
    * - 1.25 times the virus power
-     - 1.59% (10.05 mV)
-     - 1.19% (7.49 mV)
+     - 1.59% (9.99 mV)
+     - 1.26% (7.91 mV)
      - 3%
-   * - memory BIST, 52.7 mW
-     - 1.41% (8.85 mV)
-     - 1.12% (7.03 mV)
+   * - memory BIST, 52.3 mW
+     - 1.40% (8.83 mV)
+     - 1.11% (7.01 mV)
      - 2.4%
    * - 1.25 times the memory BIST power
-     - 1.76% (11.07 mV)
-     - 1.39% (8.79 mV)
+     - 1.75% (11.04 mV)
+     - 1.39% (8.76 mV)
      - 3%
 
 The first row of each run is the sign-off IR check, and the second comes
@@ -333,15 +333,15 @@ from the IR maps. The worst VDD drop sits at engine 0's extract program,
 next to the notch's top edge, where the nearest bumps feed the neighbour.
 The virus power is the mean over the bench's steady window, and 26.6 mW of
 it is the macros' power from views scaled to the specification's 3.5 and
-0.8 mW. The standard cells drew 24.35 mW under the virus and 19.34 mW
-under the sustained workload (own check, run release_1_2_1), against 26.5
-and 21.0 mW in release 1.1. Memory BIST runs at speed and accesses every macro in every cycle,
-where the virus leaves some port cycles free: its macros draw 38.1 of its
-52.7 mW (``make ir_mbist``, over the 1,287 cycles from the one after the
-last vector's handshake to in_ready rising), and its worst VDD drop sits at
-engine 0's extract program too. Release 1.2.1 has
-no hand-off (release notes), so the files that the chip holds are still
-those of release 1.1, whose figures the release notes give.
+0.8 mW. The standard cells drew 24.34 mW under the virus and 19.40 mW
+under the sustained workload (own check, run release_1_3), against 26.5
+and 21.0 mW in release 1.1. Memory BIST runs at speed and accesses every
+macro in every cycle, where the virus leaves some port cycles free: its
+macros draw 38.1 of its 52.3 mW (``make ir_mbist``, over the 1,287 cycles
+from the one after the last vector's handshake to in_ready rising), and its
+worst VDD drop sits at engine 0's extract program too. Release 1.3 has no
+hand-off (release notes), so the files that the chip holds are still those
+of release 1.1, whose figures the release notes give.
 
 Modes
 -----
@@ -380,7 +380,7 @@ length from scan_in[i] to scan_out[i]. The chains follow the clock leaves,
 so that neighbours share a leaf, and the clk_cfg flops come last in chain 7,
 behind one lockup latch.
 
-.. list-table:: Scan chains of release 1.2.1
+.. list-table:: Scan chains of release 1.3
    :header-rows: 1
 
    * - chains
@@ -388,24 +388,25 @@ behind one lockup latch.
      - clocks
      - lockup latches
      - data at scan_out
-   * - 0 to 5
+   * - 0
+     - 2,913
+     - clk_core
+     - none
+     - inverted
+   * - 1 to 6
      - 2,912
      - clk_core
      - none
      - as shifted in
-   * - 6
-     - 2,911
-     - clk_core
-     - none
-     - inverted
    * - 7
-     - 2,911
+     - 2,912
      - clk_core, then clk_cfg
      - one (scan_lockup_7)
-     - inverted
+     - as shifted in
 
-That is 23,294 scan flops, 34 more than in release 1.0 for the NO_MATCHES
-counter. The scan shift check on the final netlist of release 1.2.1 passed
+That is 23,297 scan flops, 34 more than in release 1.0 for the NO_MATCHES
+counter and three more for the mends of release 1.3. The scan shift check on
+the final netlist of release 1.3 passed
 256 bits through each chain with these lengths and inversions. The chain list in the hand-off gives the order of the flops in
 each chain. scan_en and test_mode must be 0 in operation and during memory
 BIST, and test_mode holds the clock gates open.
