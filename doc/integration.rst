@@ -405,11 +405,11 @@ behind one lockup latch.
      - as shifted in
 
 That is 23,297 scan flops, 34 more than in release 1.0 for the NO_MATCHES
-counter and three more for the mends of release 1.3. The scan shift check on
-the final netlist of release 1.3 passed
-256 bits through each chain with these lengths and inversions. The chain list in the hand-off gives the order of the flops in
-each chain. scan_en and test_mode must be 0 in operation and during memory
-BIST, and test_mode holds the clock gates open.
+counter and three more for the mends of release 1.3. The scan shift check on the
+final netlist of release 1.3 passed 256 bits through each chain with these
+lengths and inversions. The chain list in the hand-off gives the order of the
+flops in each chain. scan_en and test_mode must be 0 in operation and during
+memory BIST, and test_mode holds the clock gates open.
 
 Test access port
 ----------------
