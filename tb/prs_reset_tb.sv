@@ -136,8 +136,7 @@ module prs_reset_tb;
     if ($isunknown(cfg_rvalid)) names = {names, " cfg_rvalid"};
     if ($isunknown(cfg_bresp)) names = {names, " cfg_bresp"};
     if ($isunknown(cfg_rresp)) names = {names, " cfg_rresp"};
-    // tdo changes only on a falling tck edge, and a short run has none
-    if ($isunknown(tdo) && !short_reset) names = {names, " tdo"};
+    if ($isunknown(tdo)) names = {names, " tdo"};
     // scan_out is left out: once the chains are stitched it shows the last
     // flop of each chain, which is data and not reset.
     return names;
@@ -159,6 +158,13 @@ module prs_reset_tb;
 
   initial begin
     if (short_reset) begin
+      // trst_n comes up unknown and low a picosecond later. The simulator
+      // resets the TAP on that falling edge, as the low level does in
+      // silicon, while tck stays stopped.
+      trst_n = 1'bx;
+      #0.001;
+      trst_n = 1'b0;
+
       // one clk_core edge and one clk_cfg edge with the reset low
       check_cycles = SHORT_CHECK_CYCLES;
       @(negedge clk_core);
