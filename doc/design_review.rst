@@ -243,3 +243,11 @@ is named.
    * - S3
      - The bench run bist_short plants a short between bits 4 and 5 in every
        macro model, and BIST flagged all 14 macros.
+   * - T1
+     - The depth_mix run gave 0.5 heads per cycle in all 24 segments on the
+       RTL and on both netlists (release_1_3); on release 1.2.1's RTL five
+       segments failed, the worst at 0.4314.
+   * - T2
+     - ``make bench_engines ENGINES=3`` on the RTL gave 0.375 heads per cycle
+       back to back and with random gaps, and at least 0.375 with mixed depths
+       (release_1_3); release 1.2.1's RTL gave 0.3409 back to back.
