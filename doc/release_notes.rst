@@ -1,6 +1,113 @@
 Release notes
 =============
 
+prs 1.3
+-------
+
+Release 1.3 mends four defects of the RTL that showed at the ports of
+release 1.2.1, and lays the block out again from the mended RTL with the
+flow of release 1.2.1. It was built and judged in one ``make signoff
+SIGNOFF_ARGS="--release -j 14"`` from an empty build folder at commit
+739d45e (run release_1_3), which ended in::
+
+    SIGNOFF FAIL prs (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    fail cell_area_um2: 17158 (at most 17000)
+
+Every other check of the sign-off passed, the record check among them, and
+every own check passed. Release 1.3 is not signed off: its cells take
+17,157.5 um2 against the goal of 17,000. Release 1.1 stays the signed-off
+release.
+
+Changes
+~~~~~~~
+
+- A one-cycle rst_core_n from power-up no longer starts a memory BIST run.
+  The start request's edge detector held values from before the reset, from
+  power-up at worst. It now needs the request seen low after the reset, so a
+  request still high after a reset starts nothing and a later rising edge
+  does.
+- Each engine keeps one head in eight cycles for any mix of parse depths,
+  and with three engines. An even-cycle write of the output FIFO that its
+  engine doesn't need goes to the next engine with a full hold register, a
+  hold register refills in the cycle in which it is written, and a head
+  register is free for the next load once its last transition has left the
+  loop (release 1.2.1: 0.43 heads per cycle in one start phase with a short
+  head in every eight, 0.341 with three engines).
+- A read no longer overtakes a complete write taken before it. cfg_arready
+  is low while a complete write is held, until the master takes its
+  response, so a write and a read presented together behind a held response
+  are taken in one cycle and the write goes first.
+- STATUS.PROGRAMS_LOST sets in the cycle in which STATUS.BIST_HOLD clears,
+  so no read after a BIST run shows both clear.
+
+The bench has a test for each that fails on release 1.2.1's RTL: the
+four-state reset check with one-cycle resets and the core_reset_short run
+(both from random power-up values as well), the depth_mix run and the
+three-engine runs (``make bench_engines ENGINES=3``), and checks appended to
+the axi and mbist runs. The interface document states the access order,
+the run length of memory BIST from port events and the end of a run in one
+cycle.
+
+.. list-table:: Release 1.3 against release 1.2.1 (sign-off figures, unless noted)
+   :header-rows: 1
+
+   * - figure
+     - 1.2.1
+     - 1.3
+   * - synthesized cells
+     - 85,964
+     - 86,254
+   * - placed cells
+     - 98,482
+     - 99,061
+   * - cell area
+     - 17,142.9 um2
+     - 17,157.5 um2
+   * - setup at SS, func and mbist
+     - +49.9 ps
+     - +52.0 ps
+   * - hold at FF, every mode
+     - +6.2 ps
+     - +5.6 ps
+   * - power, virus window at SS
+     - 50.99 mW
+     - 50.96 mW
+   * - standard cells, virus window (own check)
+     - 24.35 mW
+     - 24.34 mW
+   * - standard cells, workload window (own check)
+     - 19.34 mW
+     - 19.40 mW
+   * - SLVT share
+     - 3.3%
+     - 2.7%
+   * - hold buffers (own check)
+     - 709
+     - 670
+   * - clock latency, skew, port skew
+     - 328, 34.9, 16.4 ps
+     - 360, 40.7, 16.1 ps
+   * - IR drop at 1.25 times, virus, VDD
+     - 1.59%
+     - 1.59%
+   * - IR drop at 1.25 times, memory BIST, VDD
+     - 1.76%
+     - 1.75%
+
+Open in this release: the cell area, the hold buffers (670 against 300),
+the clock skew (40.7 against 30 ps), and the standard cells' power in the
+virus window (24.34 against 24.3 mW by the own check) and in the workload
+window (19.40 against 19.3 mW). Each stands in signoff/pending with what was
+tried.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+As for release 1.2.1: ``make handoff`` refuses without a passing sign-off,
+and the chip keeps release 1.1's files. The abstract that the hand-off's
+views script writes from the 1.3 layout is byte for byte release 1.1's.
+
 prs 1.2.1
 ---------
 

@@ -67,4 +67,15 @@ release_1_2_1      whole release     +49.9       0      +6.2        2,764 / 0   
                    slew and hold
                    fixed; FAIL
                    (goals)
+release_1_3        whole release     +52.0       0      +5.6        2,447 / 0   0      33,070
+                   run of the mended sign-off           sign-off
+                   RTL at 7d14f0d
+                   beside the
+                   record; FAIL
+                   (goals, record)
+release_1_3,       whole release     +52.0       0      +5.6        2,447 / 0   0      33,070
+second run         run at 739d45e    sign-off           sign-off
+                   with the renewed
+                   record; FAIL
+                   (goals)
 =================  ================  ==========  =====  ==========  ==========  =====  =================

@@ -18,53 +18,48 @@ interface [doc/interface.rst](doc/interface.rst), the integration notes
 
 ## Status
 
-Release 1.0 is **signed off** and tagged `v1.0` ([runs/release_1_0.rst](runs/release_1_0.rst)).
-Release 1.1 adds the read-only counter NO_MATCHES (0x0024) as a functional
-ECO on the 1.0 database ([runs/eco_counter_1.rst](runs/eco_counter_1.rst)).
-Its release run ended in `SIGNOFF PASS prs: 30 passed` with every own check
-passing ([runs/release_1_1.rst](runs/release_1_1.rst)), so release 1.1 is
-**signed off** and tagged `v1.1`. It remains the signed-off release.
+Release 1.1 (commit 66077c7) is **signed off**: its release run ended in
+`SIGNOFF PASS prs: 30 passed` with every own check passing
+([runs/release_1_1.rst](runs/release_1_1.rst)). It remains the signed-off
+release, and the chip holds its hand-off files.
 
-Release 1.2 lays the block out again from the RTL, with the counter now in
-rtl/, and recovers power and area ([runs/power_1.rst](runs/power_1.rst)).
-Its first release run, at commit 3f5cef7 (tag `v1.2`), failed electrical
-on trst_n's port buffer and the goal on cell area
-([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.2.1 fixes the
-layout (port buffers, slew after power recovery, hold at FF). Its release
-run, `make signoff SIGNOFF_ARGS="--release -j 14"` in one make call from an
-empty build folder at commit 4204120, ended in `SIGNOFF FAIL prs (not signed
-off): 28 passed; failed: goals`, on the goal of 17,000 um2 of cells alone,
-with every own check passing ([runs/release_1_2_1.rst](runs/release_1_2_1.rst)).
-Release 1.2.1 is therefore **not signed off**; it is tagged `v1.2.1`, and
-`make handoff` refused to build its files. The figures below come from
-that run unless a row names another source; runs/signoff.csv was renewed on
-the same layout at commit acdca14. Open besides the cell area: the hold
-buffers, the clock skew, and the standard cells' power in both windows,
-which release 1.2 met and 1.2.1 misses by under 0.1 mW. Main after commit
-7abab8e meets both power aims on a partial run of its layout, which has had
-no record or release run yet (Open items).
+Release 1.3 mends four defects of the RTL that release 1.2.1 shows at its
+ports: a memory BIST run that a one-cycle core reset could start, throughput
+below one head in eight cycles per engine with mixed parse depths and with
+three engines, a read that overtook a complete write on AXI4-Lite, and
+STATUS at the end of a BIST run. The block is laid out again from the mended
+RTL. Its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` in one
+make call from an empty build folder at commit 739d45e, ended in
+`SIGNOFF FAIL prs (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults`, failing on the cell-area goal alone ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.3
+is therefore **not signed off**, and `make handoff` refuses to build its
+files. The figures below come from that run unless a row names another
+source; runs/signoff.csv holds the same layout's figures (commit 11a8cac).
+Open besides the cell area: the hold buffers, the clock skew, and the
+standard cells' power in both windows, which miss their aims by under
+0.1 mW (Open items).
 
-| target | limit | release 1.2.1 | release 1.1 | release 1.0 |
+| target | limit | release 1.3 | release 1.2.1 | release 1.1 |
 |---|---|---|---|---|
-| setup, func/shift/mbist at SS, TT, FF | met | +49.9 ps at SS (func, mbist), +734.4 ps (shift), +143.8 ps TT, +164.9 ps FF | +55.1, +675.1, +141.9, +161.6 ps | +56.0, +679.7, +141.9, +161.6 ps |
-| hold, every mode and corner | met; 1.2 keeps +5 ps at FF | +6.2 ps at FF, +13.6 ps TT, +19.2 ps SS | +6.6, +16.8, +28.1 ps | the same as 1.1 |
-| throughput | 450 Mpps | 450.0 (virus and workload) | 450.0 | 450.0 |
+| setup, func/shift/mbist at SS, TT, FF | met | +52.0 ps at SS (func, mbist), +778.2 ps (shift), +147.4 ps TT, +167.6 ps FF | +49.9, +734.4, +143.8, +164.9 ps | +55.1, +675.1, +141.9, +161.6 ps |
+| hold, every mode and corner | met; 1.2 keeps +5 ps at FF | +5.6 ps at FF, +16.4 ps TT, +24.2 ps SS | +6.2, +13.6, +19.2 ps | +6.6, +16.8, +28.1 ps |
+| throughput | 450 Mpps, one head in eight cycles per engine | 450.0 (virus and workload); 0.5 heads per cycle in every start phase with mixed depths, 0.375 with three engines | 450.0; 0.43 heads per cycle in one phase with mixed depths, 0.341 with three engines | 450.0 |
 | die area | at most 75,252 um2 | 75,251.5 um2 (S = 274.32 um) | the same | the same |
-| SLVT share | at most 32% of cells; 1.2 aims at 5% | 3.3% (3,268 of 98,482 cells) | 13.5% (13,527) | 13.5% (13,450 of 99,660) |
-| power, virus window at SS | 1.2 goal: at most 51.0 mW; 24.3 mW of standard cells | 50.99 mW, 24.38 mW of it standard cells (open; 24.35 by own check) | 53.09 mW, 26.4 mW | 53.06 mW, 26.4 mW |
-| standard cells, workload window | 1.2 aims at 19.3 mW | 19.34 mW (own check; open) | 21.0 mW | 21.0 mW |
-| virus power against workload | at least 1.2 times | 1.259 (own check) | 1.258 | 1.258 |
-| static IR drop | 3% at 1.25 times the virus power | 1.59% VDD, 1.19% VSS at 1.25 times the steady virus power of 51.0 mW; 1.28% at 1.0 times against 2.4% | 1.62% VDD, 1.23% VSS at 1.25 times 53.1 mW; 1.29% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
-| IR drop under memory BIST | 3% at 1.25 times its power | 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW; 1.41% at 1.0 times (`make ir_mbist` on the same layout) | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW | not measured |
-| cells | limit 100,000; 1.2 aims at 98,500 placed | 85,964 synthesized, 98,482 placed | 85,964, 99,987 | 85,736, 99,660 |
-| cell area | 1.2 goal: at most 17,000 um2 | 17,142.9 um2 (open) | 17,242.7 um2 | 17,205.8 um2 |
-| hold buffers | 1.2 aims at 300, and 100 on input ports | 709, 242 on input ports (open) | 1,429, 1,282 on input ports | 1,428 |
-| clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 328 ps at SS, skew 34.9 ps (open), slew 40.4 ps, port skew 16.4 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps | latency 301 ps, skew 30.5 ps, port skew 18.7 ps |
-| hand-off abstract | as release 1.1 | abstract LEF byte for byte 1.1's; pins and macro places equal | the same as 1.0 | first release |
-| electrical | slew, capacitance, fanout; a buffer at each port | met (worst slew 286.8 ps at SS against 320); release 1.2 failed on trst_n | met | met |
-| DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on the 157 sampled windows; LVS clean | 0 markers on about 291 of 784 windows; LVS clean |
-| scan, MBIST | pass on the final netlist | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,911 or 2,912 shifted; every bench run on both netlists | 8 chains of 2,907 or 2,908 |
-| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.5% / 95.5%, 93.3% / 95% (the same 3 survivors) | 99.5% / 95.5%, 93.3% / 95% (3 survivors) | 99.5% / 95.2%, 93.3% / 95% (3 survivors) |
+| SLVT share | at most 32% of cells; 1.2 aims at 5% | 2.7% (2,631 of 99,061 cells) | 3.3% (3,268 of 98,482) | 13.5% (13,527) |
+| power, virus window at SS | 1.2 goal: at most 51.0 mW; 24.3 mW of standard cells | 50.96 mW, 24.30 mW of it standard cells (24.34 by own check; open) | 50.99 mW, 24.38 mW | 53.09 mW, 26.4 mW |
+| standard cells, workload window | 1.2 aims at 19.3 mW | 19.40 mW (own check; open) | 19.34 mW | 21.0 mW |
+| virus power against workload | at least 1.2 times | 1.254 (own check) | 1.259 | 1.258 |
+| static IR drop | 3% at 1.25 times the virus power | 1.59% VDD, 1.26% VSS at 1.25 times 51.0 mW; 1.27% at 1.0 times against 2.4% | 1.59% VDD, 1.19% VSS; 1.28% at 1.0 times | 1.62% VDD, 1.23% VSS; 1.29% at 1.0 times |
+| IR drop under memory BIST | 3% at 1.25 times its power | 1.75% VDD, 1.39% VSS at 1.25 times 52.3 mW; 1.40% at 1.0 times (`make ir_mbist` on the same layout) | 1.76% VDD, 1.39% VSS at 1.25 times 52.7 mW | 1.77% VDD, 1.39% VSS at 1.25 times 53.7 mW |
+| cells | limit 100,000; 1.2 aims at 98,500 placed | 86,254 synthesized, 99,061 placed | 85,964, 98,482 | 85,964, 99,987 |
+| cell area | 1.2 goal: at most 17,000 um2 | 17,157.5 um2 (open) | 17,142.9 um2 | 17,242.7 um2 |
+| hold buffers | 1.2 aims at 300, and 100 on input ports | 670, 289 on input ports (open) | 709, 242 | 1,429, 1,282 |
+| clock tree | slew at most 60 ps; 1.2 keeps skew within 30 ps | latency 360 ps at SS, skew 40.7 ps (open), slew 47.9 ps, port skew 16.1 ps | latency 328 ps, skew 34.9 ps, slew 40.4 ps, port skew 16.4 ps | latency 302 ps, skew 29.8 ps, slew 41.4 ps, port skew 18.3 ps |
+| hand-off abstract | as release 1.1 | abstract LEF byte for byte 1.1's; pins and macro places equal | the same | first release of the ECO |
+| electrical | slew, capacitance, fanout; a buffer at each port | met (worst slew 288.1 ps at SS against 320) | met (286.8 ps) | met |
+| DRC, LVS | kit deck clean | 0 markers on the 157 sampled windows; LVS clean | the same | the same |
+| scan, MBIST | pass on the final netlist | 8 chains of 2,912 or 2,913 shifted; every bench run on both netlists | 8 chains of 2,911 or 2,912 | the same as 1.2.1 |
+| resets | no control output unknown after reset | passed on the final netlist, also after one-cycle resets from unknown and random power-up values | long resets only | long resets only |
+| coverage, mutants | 90% lines and branches, 85% and 70% mutants | 99.6% / 95.2%, 93.3% / 95% (the same 3 survivors) | 99.5% / 95.5%, 93.3% / 95% | 99.5% / 95.5%, 93.3% / 95% |
 
 ## Building
 
@@ -91,44 +86,54 @@ release run (`SIGNOFF_ARGS=--release`) compares its figures with that record
 and cannot write it.
 
 The NO_MATCHES counter of release 1.1 is now part of rtl/, tb/ and model/.
-Earlier releases are rebuilt from their tags in a clone of their own, with
+Earlier releases are rebuilt at their commits in a clone of their own, with
 an empty build folder:
 
-    git checkout v1.0 && make signoff     # release 1.0, stage 11_eco, signoff/prs.toml
-    git checkout v1.1 && make signoff     # release 1.1, the counter as an ECO on 11_eco
+    git checkout 8a3a064 && make signoff  # release 1.0, stage 11_eco, signoff/prs.toml
+    git checkout 66077c7 && make signoff  # release 1.1, the counter as an ECO on 11_eco
                                           # (stage 12_eco_counter, signoff/prs_eco.toml)
+
+The scripts, patches and sign-off configuration of that ECO are also kept in
+[eco/](eco/README.rst), outside make and CI, since the current layout no
+longer needs them. They run at commit 66077c7.
 
 ## Test command
 
     make ci
 
 It runs the model's own tests, `signoff run signoff/prs.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the
-equivalence of the placed netlist with the RTL, `signoff run --early` on the
-placed layout, and the floorplan and scan target check (which must fail its
-bad case). `.ci/run` installs what is missing and calls it.
+lock,design,bench,coverage,mutants`, the four-state reset check with
+one-cycle resets and the core_reset_short run from random power-up values on
+the RTL, the throughput runs with three engines, the flow through placement,
+the equivalence of the placed netlist with the RTL, `signoff run --early` on
+the placed layout, and the floorplan and scan target check (which must fail
+its bad case). `.ci/run` installs what is missing and calls it.
 
 ## Open items
 
-[signoff/pending](signoff/pending) lists what release 1.2.1 misses, each
+[signoff/pending](signoff/pending) lists what release 1.3 misses, each
 with its best figure and what was tried ([runs/power_1.rst](runs/power_1.rst),
-[runs/release_1_2_1.rst](runs/release_1_2_1.rst)):
+[runs/release_1_3.rst](runs/release_1_3.rst)):
 
-- Cell area: 17,142.9 um2 against the goal of 17,000 (release 1.2:
-  17,095.1). The release run fails on this goal alone. The hold, clock and
+- Cell area: 17,157.5 um2 against the goal of 17,000 (release 1.2.1:
+  17,142.9). The release run fails on this goal alone. The hold, clock and
   repair cells that the tree's 20 ps skew bound and the hold margins need
-  take the rest; three attempts missed it.
-- Hold buffers: 709 against 300, 242 of them on input ports against 100.
+  take the rest, and the RTL mends add 290 cells at synthesis; three
+  attempts on release 1.2's RTL missed it.
+- Hold buffers: 670 against 300, 289 of them on input ports against 100.
   The spread of the head input registers' clocks at FF and the scan flops'
   hold time on a slow edge keep them.
-- Clock skew: 34.9 ps on sign-off against 30 ps (release 1.1 had 29.8 ps).
-  The gated branches of the rule store and the order tracker come out about
-  20 ps after the mean.
-- Standard-cell power: 24.38 mW in the virus window against 24.3, and
-  19.34 mW in the workload window against 19.3 (release 1.2: 24.29 and
-  19.28). The hold margin that keeps +5 ps at FF, the slew bound in power
-  recovery, and fewer swaps to RVT on this layout cost it; it was not tried
-  again in this release.
+- Clock skew: 40.7 ps on sign-off against 30 ps (release 1.2.1: 34.9,
+  release 1.1: 29.8). At SS the loop registers of engines 2 and 3 and the
+  rule store come out up to 21 ps after the mean, and the order tracker's
+  mask registers up to 21 ps before it.
+- Standard-cell power: 24.30 mW in the virus window on sign-off (24.34 by
+  our own check) against 24.3, and 19.40 mW in the workload window against
+  19.3. The hold margin that keeps +5 ps at FF, the slew bound in power
+  recovery, and swaps to RVT that go back near the setup margin cost it.
+  Recovery tries a chunk that went back whole again in halves since commit
+  7abab8e; on release 1.2.1's RTL a partial run read 24.19 mW with it, and
+  on the release 1.3 layout sign-off reads 24.30 mW.
 
 What the sign-off does not settle:
 
@@ -143,12 +148,5 @@ What the sign-off does not settle:
 - The memory BIST power window is bounded by what the ports show (drain done,
   in_ready back), which may be a few cycles off the March run's own start
   and end.
-- Release 1.2.1's threshold recovery kept no LVT to RVT swap below 250 ps
-  of slack, where whole chunks went back. On main after commit a146c70, a
-  chunk that goes back whole is tried again in halves: a partial sign-off
-  run on that layout reads 50.80 mW (24.19 of standard cells), setup
-  +45.6 ps and hold +6.2 ps, and our own check 19.18 mW in the workload
-  window (runs/power_1.rst, section After release 1.2.1). That layout has
-  had no record or release run yet.
 - The abstract LEF's size is the bounding box, because the kit defines no
   overlap layer. Its obstructions leave the notch free.
